@@ -181,9 +181,9 @@ close $order
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_buffer_removal -repair_tns 100 -verbose
+repair_timing -setup -skip_buffer_removal -setup_margin 10 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -skip_buffer_removal -hold_margin 5 -verbose
+repair_timing -hold -skip_buffer_removal -hold_margin 12 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the changed cells alone
@@ -262,47 +262,50 @@ dict for {name net} $reroute {
 puts "[dict size $reroute] nets to route again"
 global_route -end_incremental -congestion_report_file $pnr_dir/reports/7_eco_congestion.rpt
 
-# Route in detail
-# The router can stop on a pin that has lost its access point (DRT-1231),
-# on a net that the repair did not touch. That net's wires are taken off as
-# well, and the router runs again.
-set_thread_count $::env(PNR_ROUTE_THREADS)
-set markers ""
-for {set attempt 1} {$attempt <= 6} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $pnr_dir/reports/7_eco_drc.rpt -verbose 1} message]
-  set router_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# Route in detail, every net from its guide
+# On the routed database the router stopped on pins of untouched cells
+# next to the repair (DRT-1231, runs e2 and e3), and each retry started it
+# from its first pass. With every signal wire taken off and the guides of
+# the global route kept, the router starts as on a fresh block, so no pin
+# keeps a wire that ends on an access point that is no longer offered.
+# The changed nets have new guides from the incremental global route above.
+set full_reroute 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-  if {![regexp {Pin (\S+)/(\S+) does not have access point} $router_log -> inst_name pin_name]} {
-    error "detailed routing failed: $message"
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+    incr full_reroute
   }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  puts "attempt $attempt: $inst_name/$pin_name has no access point, routing [$net getName] again"
-  if {[dict exists $reroute [$net getName]]} {
-    error "detailed routing failed on $inst_name/$pin_name, whose net was already routed again"
-  }
-  odb::dbWire_destroy [$net getWire]
-  dict set reroute [$net getName] $net
 }
+puts "$full_reroute further nets lose their wires and are routed from their guides"
+set_thread_count $::env(PNR_ROUTE_THREADS)
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $pnr_dir/reports/7_eco_drc.rpt -verbose 1} message]
+set router_log [utl::teeStringEnd]
 set_thread_count $::env(PNR_THREADS)
 if {$failed} {
-  error "detailed routing failed after [expr {$attempt - 1}] attempts"
+  error "detailed routing failed: $message"
 }
+set markers ""
 foreach line [split $router_log "\n"] {
   regexp {Number of violations = (\d+)} $line -> markers
 }
 if {$markers == ""} {
   error "no violation count in the detailed router's log"
 }
+set antenna_nets [check_antennas -report_file $pnr_dir/reports/7_eco_antennas.txt]
 
 # Report the stage
 set stream [open $pnr_dir/reports/7_eco.txt a]
 puts $stream "port_buffers $port_buffers"
 puts $stream "changed_cells [dict size $changed]"
 puts $stream "rerouted_nets [dict size $reroute]"
+puts $stream "routed_from_guides [expr {[dict size $reroute] + $full_reroute}]"
 puts $stream "router_markers $markers"
+puts $stream "antenna_nets $antenna_nets"
 close $stream
 puts [exec cat $pnr_dir/reports/7_eco.txt]
 
