@@ -23,13 +23,19 @@ $(SCAN_CELLS): tb/scan.mk
 	yosys -q -l $(SCAN_DIR)/cells.log -p '$(foreach lib,$(SCAN_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp'
 	mv $@.tmp $@
 
-scan-sim: $(SCAN_CELLS) $(SCAN_NETLIST) scripts/scan_flush.py tb/scan_flush_tb.sv
+# The netlist and chain order are read, never built here: a missing file
+# fails the check, and the flow's stages run only by their own targets.
+SCAN_INPUTS = test -f $(SCAN_NETLIST) -a -f $(SCAN_CHAINS) || { echo "error: $(SCAN_NETLIST) or $(SCAN_CHAINS) is missing"; exit 1; }
+
+scan-sim: $(SCAN_CELLS) scripts/scan_flush.py tb/scan_flush_tb.sv
+	@$(SCAN_INPUTS)
 	$(SCAN_FLUSH) --netlist $(SCAN_NETLIST) --chains "$(SCAN_CHAINS)" --work $(SCAN_DIR)/run
 
 # Expect each damaged copy to fail on chain 3, then the netlist to pass.
 # A tied scan input breaks the trace, and a tied scan enable is seen only by
 # the simulation.
-scan-sim-selftest: $(SCAN_CELLS) $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_flush.py tb/scan_flush_tb.sv tests/cases/scan_chain_break.py
+scan-sim-selftest: $(SCAN_CELLS) scripts/scan_flush.py tb/scan_flush_tb.sv tests/cases/scan_chain_break.py
+	@$(SCAN_INPUTS)
 	@set -e; mkdir -p $(SCAN_DIR)/selftest; \
 	expect() { \
 	  wanted=$$1; fault=$$2; netlist=$$3; work=$(SCAN_DIR)/selftest/$$fault; \
