@@ -308,8 +308,24 @@ flops. It shifts through one clock leaf at a time, from late leaves to
 early ones, because a hop between leaves that part high in the tree fails
 hold at FF. A chain begins and ends near the mean arrival, since its scan
 input and output are port paths. The order is written to
-``6_cts_scan_chains.csv``, against which the scan flush simulation checks
-the final netlist.
+``6_cts_scan_chains.csv``.
+
+Repair after routing
+--------------------
+
+Timing, slew and the port windows are judged on the extracted wires of the
+routed block, so one repair stage runs there, on the SPEF of an extraction
+of its own. It puts a buffer at every input port that meets logic directly,
+hands the end of a scan chain to a flop of the same chain near the mean
+arrival when the last flop lies more than 3% of the period from it, repairs
+slew to 20% under the limit, then setup with a margin of 10 ps and hold with
+a margin of 12 ps, the latter with ``scan_en`` free so that shift paths are
+repaired too. Only the new and changed cells move in legalization. The
+global route is then made again for the changed nets, every signal wire is
+taken off, and the whole block is routed in detail from the guides, because
+a partial route stopped on pins of untouched cells beside the repair. The
+final chain order is written to ``7_eco_scan_chains.csv``, which the scan
+flush simulation reads.
 
 Verification
 ------------
@@ -395,7 +411,7 @@ Check                      What it holds
                            printed
 ``scan-sim``               every chain traced from ``scan_in`` to
                            ``scan_out`` in the final netlist, held to its
-                           clock domain and to the order of the tree stage,
+                           clock domain and to the order of the repair stage,
                            and a pattern flushed through all eight chains
                            at once in Verilator
 ``four-state``             after a joint reset of the minimum length, no

@@ -177,9 +177,12 @@ close $order
 
 # Repair slew, setup and hold on the extracted wires
 # Nets that the repair changes are estimated from placement. Buffer removal
-# stays off, so that the port buffers stay in.
+# stays off, so that the port buffers stay in. Slew is repaired to 20% under
+# the limit, because the whole block is routed again below: after run e4,
+# sign-off found 43 pins at SS up to 16% over the limit that the repair had
+# left under it on the wires of the earlier route.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_buffer_removal -setup_margin 10 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
