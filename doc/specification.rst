@@ -272,7 +272,10 @@ band, in R0 or MY only so that each pin edge faces its logic. The list
 macros are full-height columns. The sequence macros stand east of them as two
 facing pairs, each above its lane's pins. Channels between macros are either
 closed or at least 15 um wide, and room is left beside macro inputs for hold
-buffers. Signals use M1 to M7.
+buffers. Macros in a stack stand one M4 pitch (48 nm) apart: each macro's
+lowest pin lies 48 nm above its bottom edge, and the 72 nm that M4 asks
+beside wide metal must stay free to the obstruction of the macro below.
+Signals use M1 to M7.
 
 Power and clock
 ---------------
@@ -405,7 +408,8 @@ Check                      What it holds
                            list, and SLVT cells are at most 28% of its
                            instances
 ``check-floorplan``        at placement: utilization, keep-outs, channels,
-                           pin sides and the south order, macro orientation,
+                           the spacing of macro pins to other macros, pin
+                           sides and the south order, macro orientation,
                            signal layers and the chains; on the routed
                            database the same items, with utilization only
                            printed
@@ -425,7 +429,8 @@ command's clock check, so the project has no script of its own for them.
 Each own check has a self-test that runs it on a damaged input and expects
 it to fail: a broken chain (``scan-sim-selftest``), a control flop left
 unknown (``four-state-selftest``), an off-list or SLVT-heavy netlist
-(``check-lib-selftest``) and a damaged floorplan
+(``check-lib-selftest``) and a damaged floorplan: swapped south pins, a
+macro turned by 180 degrees, abutting directory macros and a cut chain
 (``check-floorplan-selftest``).
 
 RTL freeze

@@ -79,6 +79,7 @@ check-floorplan-selftest: $(PNR_DIR)/5_dplace.odb
 	expect PASS "" $(PNR_DIR)/5_dplace.odb; \
 	expect FAIL "south order" $(PNR_DIR)/selftest/south_pins_swapped.odb; \
 	expect FAIL "macro orientation" $(PNR_DIR)/selftest/macro_r180.odb; \
+	expect FAIL "macro pin spacing" $(PNR_DIR)/selftest/macro_stack_abutting.odb; \
 	expect FAIL "chain 3" $(PNR_DIR)/selftest/chain_cut.odb; \
 	echo "SELFTEST PASS"
 

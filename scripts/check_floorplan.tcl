@@ -204,6 +204,84 @@ foreach inst $macros {
     "[$inst getName] pins $pin_side, [um [dict get $gaps $pin_side]] um of channel"
 }
 
+# Check the spacing between macros
+# A connected pin of one macro must keep the spacing that its layer's table
+# asks of the other macro's obstruction, which counts as wide metal. The pins
+# stand on the macro edge, so a macro stacked on another can bring its lowest
+# pin too close to the obstruction below.
+proc placed_rect {inst box} {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x1 [$box xMin]
+  set x2 [$box xMax]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  switch [$inst getOrient] {
+    R0 {}
+    MY {lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2}
+    MX {lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2}
+    R180 {
+      lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+      lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+    }
+    default {error "macro [$inst getName] in [$inst getOrient], which the spacing check does not handle"}
+  }
+  return [odb::new_Rect [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+}
+set pin_shapes {}
+set obstruction_shapes {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] == "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] == "NULL"} {
+          continue
+        }
+        set rect [placed_rect $inst $box]
+        lappend pin_shapes [list $inst "[$inst getName]/[[$iterm getMTerm] getName]" [$box getTechLayer] $rect]
+      }
+    }
+  }
+  foreach box [[$inst getMaster] getObstructions] {
+    if {[$box getTechLayer] == "NULL" || [[$box getTechLayer] getType] != "ROUTING"} {
+      continue
+    }
+    set rect [placed_rect $inst $box]
+    lappend obstruction_shapes [list $inst [$box getTechLayer] $rect]
+  }
+}
+set close_pins {}
+foreach pin $pin_shapes {
+  lassign $pin pin_inst pin_name pin_layer pin_rect
+  foreach obstruction $obstruction_shapes {
+    lassign $obstruction obs_inst obs_layer obs_rect
+    if {$obs_inst == $pin_inst || [$obs_layer getName] != [$pin_layer getName]} {
+      continue
+    }
+    set dx [expr {max(0, max([$obs_rect xMin] - [$pin_rect xMax], [$pin_rect xMin] - [$obs_rect xMax]))}]
+    set dy [expr {max(0, max([$obs_rect yMin] - [$pin_rect yMax], [$pin_rect yMin] - [$obs_rect yMax]))}]
+    if {$dx > 1000 || $dy > 1000} {
+      continue
+    }
+    set obs_width [expr {min([$obs_rect dx], [$obs_rect dy])}]
+    set needed [$pin_layer getSpacing]
+    if {[$pin_layer hasV55SpacingRules]} {
+      set needed [expr {max($needed, [$pin_layer findV55Spacing $obs_width 0])}]
+    }
+    set distance [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+    if {$distance < $needed} {
+      lappend close_pins [format "%s %.3f um from %s (%s needs %.3f)" $pin_name [expr {$distance / $dbu}] \
+        [$obs_inst getName] [$pin_layer getName] [expr {double($needed) / $dbu}]]
+    }
+  }
+}
+report "macro pin spacing" [expr {[llength $close_pins] == 0}] \
+  [expr {[llength $close_pins] == 0 ? "[llength $pin_shapes] connected pin shapes clear of other macros" : [join [lrange $close_pins 0 4] {, }]}]
+
 # Index the ports by name and bit
 set port_bits [dict create]
 foreach bterm [$block getBTerms] {

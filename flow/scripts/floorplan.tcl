@@ -192,6 +192,13 @@ if {$channel_width < [um $::env(PNR_CHANNEL_MIN)]} {
 
 # Place the macros
 # Pins are on the west edge in R0, so a column whose pins face east is MY.
+# Macros in a stack stand one M4 pitch apart. Each macro's lowest pin lies
+# 48 nm above its bottom edge, and the directory macro's M4 obstruction fills
+# its whole width, so abutting directory macros left that pin 48 nm from wide
+# metal, where the spacing table asks for 72 nm (router marker of runs r1 and
+# e4). The gap keeps the pins on the M4 tracks and is under one site wide, so
+# the channel stays closed.
+set stack_gap [um 0.048]
 # Columns start on the site grid, and the last one ends less than a site from
 # the east core edge, so no row is left beside it.
 set x $core_lx
@@ -206,9 +213,9 @@ foreach column $columns {
     set x [expr {$core_lx + ($x - $core_lx + $site_width - 1) / $site_width * $site_width}]
   }
   set orient [expr {$side == "east" ? "MY" : "R0"}]
-  set top [expr {$core_uy - $drop}]
+  set top [expr {$core_uy - $drop + $stack_gap}]
   foreach inst $stack {
-    set top [expr {$top - [[$inst getMaster] getHeight]}]
+    set top [expr {$top - $stack_gap - [[$inst getMaster] getHeight]}]
     $inst setOrient $orient
     $inst setLocation $x $top
     $inst setPlacementStatus FIRM

@@ -37,6 +37,16 @@ write_db $fault_dir/macro_r180.odb
 puts "wrote $fault_dir/macro_r180.odb: [$macro getName] in R180"
 $macro setOrient $orient
 
+# Stack the directory macros without a gap
+set upper [$block findInst u_expand.u_dir_ram0.u_macro]
+set lower [$block findInst u_expand.u_dir_ram1.u_macro]
+set lower_location [$lower getLocation]
+$lower setPlacementStatus PLACED
+$lower setLocation [lindex $lower_location 0] [expr {[lindex [$upper getLocation] 1] - [[$lower getMaster] getHeight]}]
+write_db $fault_dir/macro_stack_abutting.odb
+puts "wrote $fault_dir/macro_stack_abutting.odb: [$lower getName] abuts [$upper getName]"
+$lower setLocation {*}$lower_location
+
 # Cut a scan chain
 set scan_input [[[$block findBTerm {scan_in[3]}] getNet] getITerms]
 foreach iterm $scan_input {
