@@ -99,7 +99,38 @@ estimate, because their Liberty is typical only (derated by 10%).
      - e1 1,634,290 at 60% of the first pass; e2, e3 DRT-1231
      - not measured
      - not measured
+   * - e4
+     - ``09a2056``
+     - repair after routing, whole block routed again from the guides
+     - +16.8 (repair estimate)
+     - 0
+     - +11.5 (FF, repair estimate)
+     - not measured
+     - 1 (router), as in r1
+     - 8,662
+     - 55,749
+   * - s2
+     - ``09a2056``
+     - sign-off of e4, extracted
+     - +19.2
+     - 0
+     - +10.0 (FF)
+     - not measured
+     - 1 (router)
+     - 8,662
+     - 55,749
+   * - f1
+     - ``2208177``
+     - clock tree, macro stacks with a 48 nm gap
+     - +7.4 (tree estimate)
+     - 0
+     - +4.9 (FF, tree estimate)
+     - not measured
+     - not routed
+     - not measured
+     - 52,803
 
 Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``c1-c3-clock-tree.rst``, ``r1-route.rst``, ``s1-signoff.rst``,
-``e1-e3-repair-after-route.rst``.
+``e1-e3-repair-after-route.rst``, ``e4-s2-repair-and-signoff.rst``,
+``f1-macro-stack-gap.rst``.
