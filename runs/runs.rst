@@ -129,8 +129,18 @@ estimate, because their Liberty is typical only (derated by 10%).
      - not routed
      - not measured
      - 52,803
+   * - m1
+     - ``661cdb1``, clean checkout
+     - ``make signoff`` to the end, with sign-off
+     - +13.4
+     - 0
+     - -15.1 (FF, one endpoint)
+     - not measured
+     - 1 (router)
+     - 8,672
+     - 55,844
 
 Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``c1-c3-clock-tree.rst``, ``r1-route.rst``, ``s1-signoff.rst``,
 ``e1-e3-repair-after-route.rst``, ``e4-s2-repair-and-signoff.rst``,
-``f1-macro-stack-gap.rst``.
+``f1-macro-stack-gap.rst``, ``m1-make-signoff-clean.rst``.

@@ -13,55 +13,58 @@ yield-approved cell list.
 
 ![Routed layout, run e4: M2 to M7](runs/efu_routed.png)
 
-**Status: routed, not signed off.** The flow runs from RTL to GDS, with a
-repair stage after routing (`make eco`) that routes the whole block again.
-Its sign-off run s2 (flow at `09a2056`) met setup (+19.2 ps at SS), hold
-(+10.0 ps at FF) and the port window in both modes at SS, TT and FF. Two
-items stay open: one router marker at a directory macro pin, and 43 pins
-over the slew limit at SS. The marker comes from the floorplan, where the
-two directory macros abutted; the floorplan now leaves a 48 nm gap in each
-macro stack (`2208177`), checked at placement and through the clock tree
-(run f1) but not yet routed. The repair stage now repairs slew with a 20%
-margin (`9aa6f9f`). The RTL is frozen at `dadd2bc`. Every open item stands
-in `signoff/pending`.
+**Status: routed, not signed off.** `make signoff` runs from a clean
+checkout to the end (run m1, at `661cdb1`): RTL to GDS, a repair stage
+after routing (`make eco`) that routes the whole block again, the sign-off
+command in both modes at SS, TT and FF, and the project's own checks, which
+pass. The sign-off run fails on three items: hold by 15.1 ps at FF on one
+scan hop, 35 pins over the slew limit at SS, and one router marker at a
+directory macro pin. The run before it on the same flow without the slew
+margin (s2) met hold and setup and missed only the slew and marker items.
+The marker comes from the floorplan, where the two directory macros
+abutted; the floorplan now leaves a 48 nm gap in each macro stack
+(`2208177`), checked at placement and through the clock tree (run f1) but
+not yet routed. The RTL is frozen at `dadd2bc`. Every open item stands in
+`signoff/pending`.
 
 ## Targets
 
-Figures come from the runs in `runs/`: sign-off run s2 on the database of
-run e4 (flow at `09a2056`, RTL at `dadd2bc`), the testbench at the same
-commit, and placement run f1 for the floorplan at `2208177`. Timing and
-power near the SRAMs are estimates, because their Liberty is typical only.
+Figures come from the runs in `runs/`: run m1, `make signoff` from a clean
+checkout at `661cdb1` (RTL at `dadd2bc`), with run s2 (flow at `09a2056`)
+beside it where it differs, and placement run f1 for the floorplan at
+`2208177`. Timing and power near the SRAMs are estimates, because their
+Liberty is typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.176 ns, slack >= 0 | +19.2 ps | run s2 |
-| AXI clock, setup at SS | 2.352 ns, slack >= 0 | met, within the same run | run s2 |
-| hold at SS, TT and FF | slack >= 0 | +22.9 ps at SS, +10.0 ps at FF | run s2 |
-| scan shift at 100 MHz | slack >= 0 | +4,341.6 ps setup at SS, hold as in func | run s2 |
-| port registers within 5% of the mean clock arrival | 58.8 ps | 57.5 ps | run s2 |
-| clock-pin slew (ASAP7) | <= 60 ps | 59.8 ps | run s2 |
-| slew at every pin | <= 320 ps | 43 pins over at SS, worst 371 ps (missed) | run s2 |
-| router markers | none | 1, at a directory macro pin (missed) | runs e4, s2 |
-| unicast latency, pin to pin | <= 11 cycles | 8 | bench `workload`, run s2 |
-| sustained enqueue rate | >= 1.0 per cycle | 1.000 | bench `workload`, run s2 |
-| 32-destination multicast | <= 8 cycles | 8.00 | bench `workload`, run s2 |
-| rate under credit stalls | reported | 0.757 at `STAGE_DEPTH` 12 | bench `credit_stall`, run s2 |
-| coverage | lines and branches >= 90% | 100%, 100% | run s2, and CI |
-| static IR drop | <= 3% per rail | 2.65% (estimate) | run s2 |
-| power at SS | reported | 107.7 mW, of which macros 98.6 (estimate) | run s2 |
-| SLVT share | <= 28% of instances | 3.94% of the final netlist | `make check-netlist`, run e4 |
-| approved cell list | no cell off the list | none in the final netlist of run e4 | `make check-netlist` on `build/pnr/final.v` |
-| south pin order | the queue manager's order | as planned, placed and routed | `check_floorplan.tcl`, runs f1 and e4 |
-| utilization | 52% at the start | 52.38% placed (f1), 56.10% routed (e4) | runs f1, e4 |
+| core clock, setup at SS with OCV | 1.176 ns, slack >= 0 | +13.4 ps (s2: +19.2) | runs m1, s2 |
+| AXI clock, setup at SS | 2.352 ns, slack >= 0 | met, within the same run | run m1 |
+| hold at SS, TT and FF | slack >= 0 | -10.3 ps at SS, -15.1 ps at FF on one scan hop (missed; s2: +10.0 at FF) | runs m1, s2 |
+| scan shift at 100 MHz | slack >= 0 | +4,348.7 ps setup at SS, hold as in func | run m1 |
+| port registers within 5% of the mean clock arrival | 58.8 ps | 55.3 ps | run m1 |
+| clock-pin slew (ASAP7) | <= 60 ps | 57.7 ps | run m1 |
+| slew at every pin | <= 320 ps | 35 pins over at SS, worst 431 ps (missed; s2: 43, worst 371) | runs m1, s2 |
+| router markers | none | 1, at a directory macro pin (missed) | runs e4, m1 |
+| unicast latency, pin to pin | <= 11 cycles | 8 | bench `workload`, run m1 |
+| sustained enqueue rate | >= 1.0 per cycle | 1.000 | bench `workload`, run m1 |
+| 32-destination multicast | <= 8 cycles | 8.00 | bench `workload`, run m1 |
+| rate under credit stalls | reported | 0.757 at `STAGE_DEPTH` 12 | bench `credit_stall`, run m1 |
+| coverage | lines and branches >= 90% | 100%, 100% | run m1, and CI |
+| static IR drop | <= 3% per rail | 2.65% (estimate) | run m1 |
+| power at SS | reported | 107.7 mW, of which macros 98.6 (estimate) | run m1 |
+| SLVT share | <= 28% of instances | 3.99% of the final netlist | `make check-netlist` in run m1 |
+| approved cell list | no cell off the list | none in the final netlist of run m1 | `make check-netlist` in run m1 |
+| south pin order | the queue manager's order | as planned, placed and routed | `check_floorplan.tcl`, runs f1 and m1 |
+| utilization | 52% at the start | 52.38% placed (f1), 56.13% routed (m1) | runs f1, m1 |
 
-On the final netlist and database of run e4, the project's own checks of
-`make signoff` were run one by one: the cell list and SLVT share pass, the
-scan flush passes through all eight chains in the order of the repair
-stage, and the four-state simulation passes. The floorplan check on the
-routed database passes 112 items and fails its new item `macro pin
-spacing` on the one pin that the router marked, as expected of the
-floorplan of that run; with the gap (run f1) it passes all 114 items at
-placement.
+In run m1 the project's own checks passed on its final netlist and
+database: the cell list and SLVT share, the floorplan check at placement
+(113 items) and after routing (112 items), the scan flush through all eight
+chains and the four-state simulation. The floorplan check of that commit
+had no item on macro pin spacing yet. Run on the final database of run e4,
+the newer check fails that item on the one pin that the router marked, as
+expected of the floorplan of those runs; with the gap (run f1) it passes
+all 114 items at placement.
 
 ## Layout of the repository
 
@@ -115,7 +118,8 @@ rebuilt from the committed files.
 `make signoff` runs outside CI. It takes about four hours on this machine,
 most of it in the two detailed routes at 12 threads (71 minutes in
 `make route`, 85 in `make eco`, each up to 28 GB), and the sign-off command
-itself about 24 minutes at `-j 6`. Run one copy at a time.
+itself 11 to 24 minutes. Run one copy at a time. It exits with the sign-off
+command's failure while any item is open.
 
 Skew and insertion delay at the port registers are judged by the command's
 clock check, so the project has no script of its own for them.
@@ -124,8 +128,10 @@ clock check, so the project has no script of its own for them.
 
 - The floorplan with a gap in each macro stack (`2208177`) has been placed
   and given a clock tree (run f1), not routed or signed off.
-- Two margins of run s2 are thin: the port window by 1.3 ps (57.5 ps
-  against 58.8) and the clock-pin slew by 0.2 ps (59.8 ps against 60).
+- Two margins are thin: the port window by 3.5 ps in run m1 (1.3 ps in
+  s2) and the clock-pin slew by 2.3 ps (0.2 ps in s2).
+- The repair stage's estimate of hold missed sign-off by 26 ps on one scan
+  hop in run m1, after the clock nets were routed again.
 - The clock tree stage estimates clock wires on M5, and some gated leaves
   read up to 100 ps early against the routed wires (run r1).
 - The repair stage routes every net again, about 85 minutes, however small
