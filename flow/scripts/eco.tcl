@@ -26,43 +26,34 @@ set routed [dict create]
 foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+
+# Record the access point that the route used at each pin
+# The router stores its preferred access point of every pin in the database.
+proc access_points {iterm} {
+  set points {}
+  foreach point [$iterm getPrefAccessPoints] {
+    lappend points [list {*}[$point getPoint] [[$point getLayer] getName]]
+  }
+  return $points
+}
+set routed_access [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net isSpecial]} {
+      continue
+    }
+    dict set routed_access "[$inst getName]/[[$iterm getMTerm] getName]" [access_points $iterm]
+  }
+}
 global_route -start_incremental
 
 # Buffer the input ports that meet logic directly
-# Repair after the clock tree removes buffers that it finds useless, port
-# buffers among them. Each input must see one buffer only, placed at its pin.
-proc port_location {bterm} {
-  global dbu
-  lassign [$bterm getFirstPinLocation] found x y
-  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-set port_buffers 0
-set skipped {core_clk axi_clk}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net == "NULL" || [$bterm getIoType] != "INPUT" || [lsearch $skipped [$bterm getName]] >= 0} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 0} {
-    continue
-  }
-  if {[llength $iterms] == 1} {
-    set iterm [lindex $iterms 0]
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] == "A"} {
-      continue
-    }
-  }
-  set loads {}
-  foreach iterm $iterms {
-    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location [port_location $bterm] \
-    -buffer_name port_buffer_$port_buffers -net_name port_buffer_net
-  puts "port buffer on [$bterm getName]"
-  incr port_buffers
-}
-global_connect
+source flow/scripts/port_buffers.tcl
+set port_buffers [buffer_input_ports port_buffer_${eco_output}_]
 
 # Find the scan input that a net reaches through buffers
 proc next_scan_input {net} {
@@ -288,6 +279,49 @@ dict for {name net} $reroute {
 puts "[dict size $reroute] nets to route again, $clock_nets of them clock nets"
 global_route -end_incremental -congestion_report_file $pnr_dir/reports/${eco_output}_congestion.rpt
 
+# Route again the nets whose pins the router now reaches elsewhere
+# The router computes its access points again on the repaired block, and
+# the point that it prefers can move on a cell that the repair left alone.
+# A kept wire that ends at the old point then joins the pin in a region
+# where the pin has no access point, and the router stops (DRT-1231, run
+# m2, on untouched flops 6 to 9 um from the nearest change). Pin access is
+# run here, and each net with a pin whose preferred point moved loses its
+# wire; a clock net among them is named.
+set_thread_count $::env(PNR_ROUTE_THREADS)
+pin_access
+set_thread_count $::env(PNR_THREADS)
+set access_moved_nets 0
+set access_moved_pins 0
+set access_moved_clock_pins {}
+dict for {key points} $routed_access {
+  set slash [string last / $key]
+  set inst [$block findInst [string range $key 0 [expr {$slash - 1}]]]
+  if {$inst == "NULL" || [dict exists $changed [$inst getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm [string range $key [expr {$slash + 1}] end]]
+  if {$iterm == "NULL" || [access_points $iterm] == $points} {
+    continue
+  }
+  incr access_moved_pins
+  set net [$iterm getNet]
+  if {$net == "NULL" || [dict exists $reroute [$net getName]]} {
+    continue
+  }
+  if {[$net getSigType] == "CLOCK"} {
+    lappend access_moved_clock_pins $key
+  }
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set reroute [$net getName] $net
+  incr access_moved_nets
+}
+puts "$access_moved_pins pins of untouched cells with a moved access point, $access_moved_nets nets routed again for them, [llength $access_moved_clock_pins] of them on clock nets"
+foreach key $access_moved_clock_pins {
+  puts "clock pin with a moved access point: $key"
+}
+
 # Trace a pin that the router finds without access point
 # Returns the nearest cell of the repair and its distance in um, and whether
 # the pin's own cell was changed, so that the record can name the cause.
@@ -316,17 +350,16 @@ proc access_trace {inst} {
 
 # Route the changed nets in detail
 # The other wires stay, the clock nets' among them, so that the timing read
-# above holds outside the repair. When the router finds a pin without access
-# point, every signal wire is taken off and the clock nets keep theirs,
-# because in run m2 such pins lay on untouched flops 6 to 9 um from any
-# change and a new one came up at each retry. A pin that the router still
-# finds without access point has its net's wire taken off as well.
+# above holds outside the repair. A pin that the router still finds without
+# access point has the wires of every net on its cell taken off, and the
+# route runs again. At the third such pin every signal wire is taken off
+# and the clock nets keep theirs.
 set markers ""
 set access_retries {}
 set signal_reroute 0
 if {[dict size $reroute] > 0} {
   set_thread_count $::env(PNR_ROUTE_THREADS)
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $pnr_dir/reports/${eco_output}_drc.rpt -verbose 1} message]
     set router_log [utl::teeStringEnd]
@@ -354,11 +387,17 @@ if {[dict size $reroute] > 0} {
     set trace [access_trace $inst]
     puts "attempt $attempt: $pin_name ([[$inst getMaster] getName]) without access point, $trace"
     lappend access_retries "$pin_name [[$inst getMaster] getName] net [$net getName], $trace"
-    if {[$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    foreach other_iterm [$inst getITerms] {
+      set other [$other_iterm getNet]
+      if {$other == "NULL" || [$other isSpecial]} {
+        continue
+      }
+      if {[$other getWire] != "NULL"} {
+        odb::dbWire_destroy [$other getWire]
+      }
+      dict set reroute [$other getName] $other
     }
-    dict set reroute [$net getName] $net
-    if {$signal_reroute == 0} {
+    if {$attempt >= 3 && $signal_reroute == 0} {
       foreach other [$block getNets] {
         if {[$other isSpecial] || [$other getSigType] == "CLOCK" || [$other getWire] == "NULL"} {
           continue
@@ -401,6 +440,9 @@ puts $stream "moved_other_cells $moved_others"
 puts $stream "rerouted_nets [dict size $reroute]"
 puts $stream "rerouted_clock_nets $clock_nets"
 puts $stream "access_retries [llength $access_retries]"
+puts $stream "access_moved_pins $access_moved_pins"
+puts $stream "access_moved_nets $access_moved_nets"
+puts $stream "access_moved_clock_nets [llength $access_moved_clock_pins]"
 puts $stream "signal_nets_routed_again $signal_reroute"
 foreach entry $access_retries {
   puts $stream "access_retry $entry"

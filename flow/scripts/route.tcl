@@ -47,13 +47,18 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Buffer the input ports
+source flow/scripts/port_buffers.tcl
+set port_buffers [buffer_input_ports port_buffer_]
+puts "$port_buffers input ports buffered"
+
 # Repair slew to 20% under the limit
 # The detailed route detours round macros and crowded cells, and the nets
 # that sign-off found over the limit after run e4 lay up to 16% over it.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -skip_buffer_removal -setup_margin 10 -repair_tns 100 -verbose
 
 # Repair hold at SS and FF
 # scan_en is freed, as at the clock tree, so that the shift paths keep their
@@ -67,6 +72,23 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $pnr_dir/reports/7_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup again on the legalized block
+# In run m2 setup fell from met to -72.5 ps between the setup repair and
+# this point: hold buffers loaded the placement buffers of the expansion
+# rows (place4935, a BUFx2 at 233 ps slew into u_lane3.steer_word), and
+# legalization moved cells round them. The drivers are sized here, and hold
+# is repaired once more on the result, before a second legalization.
+repair_timing -setup -skip_buffer_removal -setup_margin 10 -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -skip_buffer_removal -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $pnr_dir/reports/7_congestion_setup.rpt
 utl::teeStringBegin
 check_placement -verbose
 set placement_log [utl::teeStringEnd]
@@ -81,6 +103,7 @@ report_checks -path_delay max -group_path_count 10 -scenes slow -fields {slew ca
 report_checks -path_delay min -group_path_count 10 -scenes slow >> $report
 report_checks -path_delay min -group_path_count 10 -scenes fast >> $report
 set stream [open $pnr_dir/reports/7_route.txt a]
+puts $stream "port_buffers $port_buffers"
 report_clocks $stream
 report_slack $stream
 report_cells $stream
