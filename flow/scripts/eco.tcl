@@ -27,28 +27,6 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Record the access point that the route used at each pin
-# The router stores its preferred access point of every pin in the database.
-proc access_points {iterm} {
-  set points {}
-  foreach point [$iterm getPrefAccessPoints] {
-    lappend points [list {*}[$point getPoint] [[$point getLayer] getName]]
-  }
-  return $points
-}
-set routed_access [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net == "NULL" || [$net isSpecial]} {
-      continue
-    }
-    dict set routed_access "[$inst getName]/[[$iterm getMTerm] getName]" [access_points $iterm]
-  }
-}
 global_route -start_incremental
 
 # Buffer the input ports that meet logic directly
@@ -279,48 +257,24 @@ dict for {name net} $reroute {
 puts "[dict size $reroute] nets to route again, $clock_nets of them clock nets"
 global_route -end_incremental -congestion_report_file $pnr_dir/reports/${eco_output}_congestion.rpt
 
-# Route again the nets whose pins the router now reaches elsewhere
-# The router computes its access points again on the repaired block, and
-# the point that it prefers can move on a cell that the repair left alone.
-# A kept wire that ends at the old point then joins the pin in a region
-# where the pin has no access point, and the router stops (DRT-1231, run
-# m2, on untouched flops 6 to 9 um from the nearest change). Pin access is
-# run here, and each net with a pin whose preferred point moved loses its
-# wire; a clock net among them is named.
-set_thread_count $::env(PNR_ROUTE_THREADS)
-pin_access
-set_thread_count $::env(PNR_THREADS)
-set access_moved_nets 0
-set access_moved_pins 0
-set access_moved_clock_pins {}
-dict for {key points} $routed_access {
-  set slash [string last / $key]
-  set inst [$block findInst [string range $key 0 [expr {$slash - 1}]]]
-  if {$inst == "NULL" || [dict exists $changed [$inst getName]]} {
+# Route again the nets whose kept wire meets a pin on a worker's edge
+# See flow/scripts/boundary_pins.tcl. Clock nets among them lose their
+# wires too, since the router would stop on them as well, and are counted.
+source flow/scripts/boundary_pins.tcl
+set edge_nets 0
+set edge_clock_nets 0
+foreach net [nets_on_worker_edges $block] {
+  if {[dict exists $reroute [$net getName]]} {
     continue
   }
-  set iterm [$inst findITerm [string range $key [expr {$slash + 1}] end]]
-  if {$iterm == "NULL" || [access_points $iterm] == $points} {
-    continue
-  }
-  incr access_moved_pins
-  set net [$iterm getNet]
-  if {$net == "NULL" || [dict exists $reroute [$net getName]]} {
-    continue
-  }
-  if {[$net getSigType] == "CLOCK"} {
-    lappend access_moved_clock_pins $key
-  }
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+  odb::dbWire_destroy [$net getWire]
   dict set reroute [$net getName] $net
-  incr access_moved_nets
+  incr edge_nets
+  if {[$net getSigType] == "CLOCK"} {
+    incr edge_clock_nets
+  }
 }
-puts "$access_moved_pins pins of untouched cells with a moved access point, $access_moved_nets nets routed again for them, [llength $access_moved_clock_pins] of them on clock nets"
-foreach key $access_moved_clock_pins {
-  puts "clock pin with a moved access point: $key"
-}
+puts "$edge_nets kept nets meet a pin on a worker's edge and are routed again, $edge_clock_nets of them clock nets"
 
 # Trace a pin that the router finds without access point
 # Returns the nearest cell of the repair and its distance in um, and whether
@@ -440,9 +394,8 @@ puts $stream "moved_other_cells $moved_others"
 puts $stream "rerouted_nets [dict size $reroute]"
 puts $stream "rerouted_clock_nets $clock_nets"
 puts $stream "access_retries [llength $access_retries]"
-puts $stream "access_moved_pins $access_moved_pins"
-puts $stream "access_moved_nets $access_moved_nets"
-puts $stream "access_moved_clock_nets [llength $access_moved_clock_pins]"
+puts $stream "edge_nets $edge_nets"
+puts $stream "edge_clock_nets $edge_clock_nets"
 puts $stream "signal_nets_routed_again $signal_reroute"
 foreach entry $access_retries {
   puts $stream "access_retry $entry"

@@ -31,6 +31,17 @@ proc route_globally {args} {
   return $overflow
 }
 
+# Buffer the input ports
+# The legalizer is set up first by a pass that moves nothing on the clocked
+# block: without it, inserting a buffer stopped with a division by zero in
+# the legalizer (Opendp::pointOffMacro). The second pass legalizes the new
+# buffers at their ports.
+detailed_placement
+source flow/scripts/port_buffers.tcl
+set port_buffers [buffer_input_ports port_buffer_]
+puts "$port_buffers input ports buffered"
+detailed_placement
+
 pin_access
 set overflow [route_globally]
 puts "global route overflow $overflow"
@@ -46,11 +57,6 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-
-# Buffer the input ports
-source flow/scripts/port_buffers.tcl
-set port_buffers [buffer_input_ports port_buffer_]
-puts "$port_buffers input ports buffered"
 
 # Repair slew to 20% under the limit
 # The detailed route detours round macros and crowded cells, and the nets
