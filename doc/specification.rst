@@ -337,6 +337,13 @@ input and output are port paths. The order is written to
 Repair after routing
 --------------------
 
+At global route, every input port that meets logic directly gets a buffer
+at its pin before the repairs, since hold repair inserts no delay on a net
+that a port drives. Slew, setup and hold are repaired on the global route's
+estimate, the changed cells legalized, and setup and hold repaired once
+more on the legalized block, because in run m2 the hold buffers and
+legalization took setup from met to -72.5 ps.
+
 Timing, slew and the port windows are judged on the extracted wires of the
 routed block, so the repair runs there, in two passes. Each pass reads the
 SPEF of an extraction of its own, puts a buffer at every input port that
@@ -351,10 +358,21 @@ each side, and every other cell is locked. The pass stops if legalization
 moves any cell outside the repair. Only the nets of the changed cells, of
 the rewired chains and of the router's last markers lose their wires and are
 routed again, so the clock nets and every other wire keep the route that the
-pass timed. When the router finds a pin without access point (DRT-1231), the
-pass names the nearest changed cell in its report, takes every signal wire
-off while the clock nets keep theirs, and routes again. A pin that is still
-found without access point has its net's wire taken off too.
+pass timed.
+
+The detailed router works in windows of 7 global-routing cells (3.99 um),
+at offsets of 0, -2 and -5 cells in its first three iterations, which it
+runs incrementally on a block that has wires. A kept wire that ends on a
+pin exactly on a window's edge puts that pin into the window on the far
+side too, and where none of the pin's access points lies in that window
+the router stops (DRT-1231). Run m2 stopped so twice, on M2 wires of
+untouched nets ending on an M2 pin at x = 79.80 and 31.92 um. Before it
+routes, the pass therefore takes the wires off every kept net with a wire
+point on such an edge inside one of its pins' boxes, clock nets included,
+and counts them. A pin that the router still finds without access point
+has the wires of every net on its cell taken off, and the route runs
+again; at the third such pin every signal wire is taken off, and the clock
+nets keep theirs.
 
 The second pass reads the extraction of the first, so its figures before
 repair are those of the routed block, and it repairs whatever is left. With
