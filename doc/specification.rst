@@ -375,8 +375,9 @@ again; at the third such pin every signal wire is taken off, and the clock
 nets keep theirs.
 
 The second pass reads the extraction of the first, so its figures before
-repair are those of the routed block, and it repairs whatever is left. With
-nothing to repair it writes the database unchanged. The final chain order is
+repair are those of the routed block, and it repairs whatever misses the
+flow targets. With nothing to repair it routes nothing and writes the
+database unchanged. The final chain order is
 written to ``7_eco2_scan_chains.csv``, which the scan flush simulation reads.
 
 Margins
@@ -388,9 +389,11 @@ an extraction cannot take the block over them.
 =============================  ===========  ============  ==================================
 Figure                         Sign-off     Flow target   Where the flow holds it
 =============================  ===========  ============  ==================================
-setup slack, SS                >= 0         >= +10 ps     global route (10 ps), repair (12 ps)
+setup slack, SS                >= 0         >= +10 ps     global route (10 ps), first repair
+                                                          pass (12 ps), second (10 ps)
 hold slack, SS and FF          >= 0         >= +5 ps      tree (5 ps), global route and
-                                                          repair (8 ps)
+                                                          first repair pass (8 ps), second
+                                                          (5 ps)
 slew at every pin              <= 320 ps    <= 288 ps     global route (20% under the
                                                           limit), repair (10% under it)
 clock-pin slew                 <= 60 ps TT  <= 54 ps SS   tree, nets split above 54 ps
@@ -399,7 +402,9 @@ port registers from the mean   <= 58.8 ps   <= 50 ps      tree (30 ps), chain en
 =============================  ===========  ============  ==================================
 
 The margins at the repair are smaller than at global route, because there
-only the changed nets are estimated and every other wire is extracted.
+only the changed nets are estimated and every other wire is extracted. The
+second repair pass repairs to the flow targets themselves, so that a block
+whose first repair route meets them is not routed a third time.
 
 Verification
 ------------

@@ -148,16 +148,24 @@ close $order
 
 # Repair slew, setup and hold on the extracted wires
 # Nets that the repair changes are estimated from placement, and only those
-# are routed again below, so the margins cover the estimate of their new
-# wires alone: 10% on slew, 12 ps on setup and 8 ps on hold, above the
-# targets of 10 ps and 5 ps that sign-off must show. Buffer removal stays
-# off, so that the port buffers stay in.
+# are routed again below, so the first pass's margins cover the estimate of
+# their new wires alone: 10% on slew, 12 ps on setup and 8 ps on hold, above
+# the flow targets of 10 ps and 5 ps. The second pass repairs to the flow
+# targets themselves: it reads the first pass's route, and a figure that
+# meets them there needs no change, and so no new route, which takes about
+# as long as the first pass's (30 minutes for its first iteration in run
+# a1). Buffer removal stays off, so that the port buffers stay in.
+if {$eco_input == "7_route"} {
+  set margins {slew 10 setup 12 hold 8}
+} else {
+  set margins {slew 10 setup 10 hold 5}
+}
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10
+repair_design -slew_margin [dict get $margins slew]
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_buffer_removal -setup_margin 12 -repair_tns 100 -verbose
+repair_timing -setup -skip_buffer_removal -setup_margin [dict get $margins setup] -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -skip_buffer_removal -hold_margin 8 -verbose
+repair_timing -hold -skip_buffer_removal -hold_margin [dict get $margins hold] -verbose
 set_case_analysis 0 [get_ports scan_en]
 set stream [open $pnr_dir/reports/$eco_output.txt a]
 puts $stream "repaired, on the estimate:"
@@ -260,10 +268,15 @@ global_route -end_incremental -congestion_report_file $pnr_dir/reports/${eco_out
 # Route again the nets whose kept wire meets a pin on a worker's edge
 # See flow/scripts/boundary_pins.tcl. Clock nets among them lose their
 # wires too, since the router would stop on them as well, and are counted.
+# With nothing else to route, nothing is taken off.
 source flow/scripts/boundary_pins.tcl
 set edge_nets 0
 set edge_clock_nets 0
-foreach net [nets_on_worker_edges $block] {
+set edge_candidates {}
+if {[dict size $reroute] > 0} {
+  set edge_candidates [nets_on_worker_edges $block]
+}
+foreach net $edge_candidates {
   if {[dict exists $reroute [$net getName]]} {
     continue
   }
@@ -388,6 +401,7 @@ set antenna_nets [check_antennas -report_file $pnr_dir/reports/${eco_output}_ant
 
 # Report the stage
 set stream [open $pnr_dir/reports/$eco_output.txt a]
+puts $stream "margins $margins"
 puts $stream "port_buffers $port_buffers"
 puts $stream "changed_cells [dict size $changed]"
 puts $stream "moved_other_cells $moved_others"
