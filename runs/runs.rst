@@ -169,9 +169,20 @@ estimate, because their Liberty is typical only (derated by 10%).
      - 0 (router)
      - not measured
      - 57,158
+   * - a1
+     - repair stage of ``7acdb2f`` on the routed block of m2
+     - first repair pass, router's second iteration, stopped
+     - +20.1 (repair's estimate)
+     - 0 (estimate)
+     - +8.0 (FF, repair's estimate)
+     - 0 (global route)
+     - 2,956 after the router's first iteration, no stop
+     - not measured
+     - 57,794
 
 Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``c1-c3-clock-tree.rst``, ``r1-route.rst``, ``s1-signoff.rst``,
 ``e1-e3-repair-after-route.rst``, ``e4-s2-repair-and-signoff.rst``,
 ``f1-macro-stack-gap.rst``, ``m1-make-signoff-clean.rst``,
-``c4-c5-clock-latency.rst``, ``m2-make-signoff-clean.rst``.
+``c4-c5-clock-latency.rst``, ``m2-make-signoff-clean.rst``,
+``a1-router-stops.rst``.
