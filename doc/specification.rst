@@ -375,9 +375,12 @@ again; at the third such pin every signal wire is taken off, and the clock
 nets keep theirs.
 
 The second pass reads the extraction of the first, so its figures before
-repair are those of the routed block, and it repairs whatever misses the
-flow targets. With nothing to repair it routes nothing and writes the
-database unchanged. The final chain order is
+repair are those of the routed block. It repairs only when a sign-off limit
+is missed there (setup or hold below 0 at SS or FF, hold read with
+``scan_en`` free, or a pin over the slew limit), and then to the flow
+targets, because a new route costs as much as the first pass's. A flow
+target missed with every limit met is reported and not repaired. With
+nothing to repair it routes nothing and writes the database unchanged. The final chain order is
 written to ``7_eco2_scan_chains.csv``, which the scan flush simulation reads.
 
 Margins
@@ -403,8 +406,9 @@ port registers from the mean   <= 58.8 ps   <= 50 ps      tree (30 ps), chain en
 
 The margins at the repair are smaller than at global route, because there
 only the changed nets are estimated and every other wire is extracted. The
-second repair pass repairs to the flow targets themselves, so that a block
-whose first repair route meets them is not routed a third time.
+second repair pass repairs to the flow targets themselves, and only where
+a limit is missed, so that a block whose first repair route meets the
+limits is not routed a third time.
 
 Verification
 ------------

@@ -150,23 +150,41 @@ close $order
 # Nets that the repair changes are estimated from placement, and only those
 # are routed again below, so the first pass's margins cover the estimate of
 # their new wires alone: 10% on slew, 12 ps on setup and 8 ps on hold, above
-# the flow targets of 10 ps and 5 ps. The second pass repairs to the flow
-# targets themselves: it reads the first pass's route, and a figure that
-# meets them there needs no change, and so no new route, which takes about
-# as long as the first pass's (30 minutes for its first iteration in run
-# a1). Buffer removal stays off, so that the port buffers stay in.
-if {$eco_input == "7_route"} {
-  set margins {slew 10 setup 12 hold 8}
-} else {
-  set margins {slew 10 setup 10 hold 5}
+# the flow targets of 10 ps and 5 ps. The second pass reads the first
+# pass's route. A new route takes about as long as the first pass's (its
+# first iteration alone took 30 minutes in run a1), so the second pass
+# repairs only when a sign-off limit is missed there: setup or hold below
+# 0 at SS or FF, hold read with scan_en free so that shift paths count, or
+# a pin over the slew limit. It then repairs to the flow targets. A flow
+# target missed without a limit being missed is reported, not repaired.
+# Buffer removal stays off, so that the port buffers stay in.
+set worst {}
+foreach corner {slow fast} {
+  lappend worst [sta::time_sta_ui [sta::worst_slack_scene $corner max]]
 }
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin [dict get $margins slew]
+foreach corner {slow fast} {
+  lappend worst [sta::time_sta_ui [sta::worst_slack_scene $corner min]]
+}
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_buffer_removal -setup_margin [dict get $margins setup] -repair_tns 100 -verbose
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -skip_buffer_removal -hold_margin [dict get $margins hold] -verbose
-set_case_analysis 0 [get_ports scan_en]
+set slew_misses [sta::max_slew_violation_count]
+if {$eco_input == "7_route"} {
+  set margins {slew 10 setup 12 hold 8}
+  set repair 1
+} else {
+  set margins {slew 10 setup 10 hold 5}
+  set repair [expr {[tcl::mathfunc::min {*}$worst] < 0 || $slew_misses > 0}]
+}
+puts "worst slacks (setup SS, FF, hold SS, FF) $worst ps, $slew_misses slew misses: repair $repair"
+if {$repair} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin [dict get $margins slew]
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -skip_buffer_removal -setup_margin [dict get $margins setup] -repair_tns 100 -verbose
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -skip_buffer_removal -hold_margin [dict get $margins hold] -verbose
+  set_case_analysis 0 [get_ports scan_en]
+}
 set stream [open $pnr_dir/reports/$eco_output.txt a]
 puts $stream "repaired, on the estimate:"
 report_slack $stream
@@ -402,6 +420,7 @@ set antenna_nets [check_antennas -report_file $pnr_dir/reports/${eco_output}_ant
 # Report the stage
 set stream [open $pnr_dir/reports/$eco_output.txt a]
 puts $stream "margins $margins"
+puts $stream "repaired $repair"
 puts $stream "port_buffers $port_buffers"
 puts $stream "changed_cells [dict size $changed]"
 puts $stream "moved_other_cells $moved_others"
