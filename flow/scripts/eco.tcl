@@ -176,6 +176,35 @@ if {$eco_input == "7_route"} {
   set repair [expr {[tcl::mathfunc::min {*}$worst] < 0 || $slew_misses > 0}]
 }
 puts "worst slacks (setup SS, FF, hold SS, FF) $worst ps, $slew_misses slew misses: repair $repair"
+
+# Mend setup alone by threshold-voltage swaps
+# When the second pass finds only setup missed, it first swaps cells of the
+# failing paths to SLVT (flow/scripts/vt_swap.tcl), which needs no route,
+# up to the flow target. If setup and hold then meet the limits at SS and
+# FF, with scan_en free for hold, the pass is done; otherwise the repair
+# below runs as well. The swapped cells keep their place and wires.
+source flow/scripts/vt_swap.tcl
+set vt_swapped {}
+if {$repair && $eco_input != "7_route" && $slew_misses == 0
+    && [lindex $worst 2] >= 0 && [lindex $worst 3] >= 0} {
+  set vt_swapped [vt_swap_setup [dict get $margins setup] 10]
+  set after {}
+  foreach corner {slow fast} {
+    lappend after [sta::time_sta_ui [sta::worst_slack_scene $corner max]]
+  }
+  unset_case_analysis [get_ports scan_en]
+  foreach corner {slow fast} {
+    lappend after [sta::time_sta_ui [sta::worst_slack_scene $corner min]]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  if {[tcl::mathfunc::min {*}$after] >= 0 && [sta::max_slew_violation_count] == 0} {
+    set repair 0
+  }
+  puts "[llength $vt_swapped] cells swapped to SLVT, worst slacks then $after ps: repair $repair"
+  foreach name $vt_swapped {
+    dict set routed $name [list [[[$block findInst $name] getMaster] getName] {*}[lrange [dict get $routed $name] 1 2]]
+  }
+}
 if {$repair} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin [dict get $margins slew]
@@ -421,6 +450,10 @@ set antenna_nets [check_antennas -report_file $pnr_dir/reports/${eco_output}_ant
 set stream [open $pnr_dir/reports/$eco_output.txt a]
 puts $stream "margins $margins"
 puts $stream "repaired $repair"
+puts $stream "vt_swapped_cells [llength $vt_swapped]"
+foreach name $vt_swapped {
+  puts $stream "vt_swapped $name [[[$block findInst $name] getMaster] getName]"
+}
 puts $stream "port_buffers $port_buffers"
 puts $stream "changed_cells [dict size $changed]"
 puts $stream "moved_other_cells $moved_others"
