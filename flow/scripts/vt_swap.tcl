@@ -8,6 +8,8 @@
 # the swapped instances' names.
 
 # Pins, their shapes and the obstructions of a master, for comparison
+# The threshold-voltage implant layers (LVTN, RVTP, SLVTN and so on), which
+# the flavours alone differ in and no router reads, are left out.
 proc master_drawing {master} {
   set drawing [list [$master getWidth] [$master getHeight]]
   foreach mterm [$master getMTerms] {
@@ -22,7 +24,11 @@ proc master_drawing {master} {
   set obstructions {}
   foreach box [$master getObstructions] {
     set layer [$box getTechLayer]
-    lappend obstructions [list [expr {$layer == "NULL" ? "" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set name [expr {$layer == "NULL" ? "" : [$layer getName]}]
+    if {[regexp {VT[NP]$} $name]} {
+      continue
+    }
+    lappend obstructions [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   lappend drawing [lsort $obstructions]
   return $drawing
