@@ -3,7 +3,9 @@
 # end in _L, _R and _SL), so a swap keeps every pin and every wire of a
 # routed block and needs no new route. Each round reads the worst setup
 # path at SS and swaps its LVT and RVT cells to SLVT, where the SLVT cell is
-# on the approved list and its drawing is the same; it stops when the worst
+# on the approved list and its drawing is the same. Only paths below the
+# target are read, one a path group, so that no other group's cells (the
+# hold buffers of a scan input, say) are swapped. It stops when the worst
 # slack reaches the target, or when a round finds nothing to swap. Returns
 # the swapped instances' names.
 
@@ -44,7 +46,7 @@ proc vt_swap_setup {target max_rounds} {
       break
     }
     utl::teeStringBegin
-    report_checks -path_delay max -scenes slow -format full
+    report_checks -path_delay max -scenes slow -format full -slack_max [expr {$target / 1.0}]
     set report [utl::teeStringEnd]
     set round_swaps 0
     foreach line [split $report "\n"] {
