@@ -75,7 +75,9 @@ proc vt_swap_setup {target max_rounds} {
       if {$barred || [master_drawing [$inst getMaster]] != [master_drawing $new_master]} {
         continue
       }
-      replace_cell [$inst getName] $new_name
+      # The master is swapped in the database, which keeps the wires of
+      # the cell's nets; replace_cell takes them off (run m3).
+      $inst swapMaster $new_master
       lappend swapped [$inst getName]
       incr round_swaps
     }
