@@ -187,7 +187,12 @@ source flow/scripts/vt_swap.tcl
 set vt_swapped {}
 if {$repair && $eco_input != "7_route" && $slew_misses == 0
     && [lindex $worst 2] >= 0 && [lindex $worst 3] >= 0} {
+  # The incremental global route takes the wires off every net of a cell
+  # whose master changes while it is open (run m3), so it is closed around
+  # the swap and opened again after it.
+  global_route -end_incremental
   set vt_swapped [vt_swap_setup [dict get $margins setup] 10]
+  global_route -start_incremental
   set after {}
   foreach corner {slow fast} {
     lappend after [sta::time_sta_ui [sta::worst_slack_scene $corner max]]
