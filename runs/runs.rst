@@ -179,10 +179,20 @@ estimate, because their Liberty is typical only (derated by 10%).
      - 2,956 after the router's first iteration, no stop
      - not measured
      - 57,794
+   * - m3
+     - ``b605547`` to ``f9cc9bd``, clean checkout
+     - ``make signoff``, to the sign-off command
+     - +14.0 (final, own extraction)
+     - 0
+     - +4.2 (FF, final, own extraction)
+     - 0 (global route)
+     - 0 (router, both routes)
+     - not measured
+     - 57,805 at global route; 53,957 cells final
 
 Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``c1-c3-clock-tree.rst``, ``r1-route.rst``, ``s1-signoff.rst``,
 ``e1-e3-repair-after-route.rst``, ``e4-s2-repair-and-signoff.rst``,
 ``f1-macro-stack-gap.rst``, ``m1-make-signoff-clean.rst``,
 ``c4-c5-clock-latency.rst``, ``m2-make-signoff-clean.rst``,
-``a1-router-stops.rst``.
+``a1-router-stops.rst``, ``m3-make-signoff-clean.rst``.

@@ -8,66 +8,69 @@ per-queue sequence numbers on four credit-based 128-bit lanes. It keeps a
 reference count for each of 2,048 shared payloads and frees a payload when
 its last destination releases it. Software reaches the tables and counters
 over AXI4-Lite. The block is one flat level, `efu`, on ASAP7 at 0.85 GHz,
-with 57,158 placed cells and 16 SRAM macros after routing (run m2), built
-from the yield-approved cell list.
+with 53,957 placed cells and 16 SRAM macros after routing and repair (run
+m3), built from the yield-approved cell list.
 
 ![Routed layout, run m2 before repair: SRAM macros, pin bands, logic and routing on M2 to M7](runs/efu_routed.png)
 
 The picture is drawn by `make image-routed` (`flow/scripts/route_image.py`)
-from the routed database of run m2 before its repair stage.
+from the routed database of run m2 before its repair stage; the block of
+run m3 has the same floorplan, and its picture has not been drawn.
 
-**Status: routed, not signed off.** The current flow has not yet reached a
-sign-off run. Run m2, `make signoff` from a clean checkout at `6c0143d`
-(moved to `97142ec` before its repair stage, without a change to any earlier
-stage), routed the block of the current RTL and floorplan with no router
-marker, where every run up to m1 had one at a directory macro pin. On the
-extraction of that route, before repair, setup was -122.2 ps at SS, hold
--14.0 ps at FF and 20 pins over the slew limit. The first repair pass
-estimated +20.1 ps, +8.0 ps and one pin, and its incremental route stopped
-twice on a pin without access point of an untouched flop and was running a
-third time when the run was stopped. The last sign-off run is that of run m1 (`661cdb1`), which failed
-on hold, slew and one marker. Every open item stands in `signoff/pending`.
+**Status: not signed off.** Run m3, `make signoff` from a clean checkout
+(started at `b605547`; the repair stage's second pass and the sign-off step
+ran at `f9cc9bd`, after the pass was mended three times, see the record),
+routed the block with no router marker in either route, and the sign-off
+command passed every check that had ended when this was written: slack at
+SS, TT and FF in both modes, electrical (slew), parasitics, lvs, routing,
+drc, ir, power, clocks, sdc, gatesim, equiv, rtl, bench, coverage, mutants
+and goals (die-area goal included). Its `faults` check and the `record`
+step had not ended, and the project's own checks had not run on the block,
+when the session ended; no SIGNOFF verdict of m3 is recorded. The run does
+not count as one clean checkout at one commit, because its clone was moved
+forward four times before stages that had not yet begun. Every open item
+stands in `signoff/pending`.
 
-Since run m1 the RTL has changed once after its freeze (`1f4187b`): the
-count-set queue of the expansion unit holds one entry, because the mutation
-report showed the second one unreachable. The clock tree uses SLVT buffers
-and pads to its latest free leaf, which took 51 ps off the mean latency at
-SS (run c5). The repair stage runs in two passes on extracted wires and
-routes only the changed nets, so the clock keeps its wires.
+Since run m2 the global-route stage buffers the input ports and repairs
+setup and hold again after legalization (setup +37.0 ps on its estimate,
+against -72.5 ps in m2), the repair stage takes the wires off kept nets
+that end on a pin at a router window's edge, which stopped m2's router
+(run a1), and its second pass mends a setup miss by swapping cells to SLVT
+without a new route.
 
 ## Targets
 
-Each figure names its run: m2 for the current flow (clean checkout,
-`6c0143d`), m1 for the last sign-off run (`661cdb1`), c5 for the clock
-tree. Timing and power near the SRAMs are estimates, because their Liberty
-is typical only.
+Each figure names its run: m3 is `make signoff` from a clean checkout
+started at `b605547`, whose repair and sign-off steps ran at `f9cc9bd`
+(see `runs/m3-make-signoff-clean.rst`); c5 is the clock tree on placement
+estimates. Timing and power near the SRAMs are estimates, because their
+Liberty is typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.176 ns, slack >= 0 | -122.2 ps routed before repair, +20.1 ps on the repair's estimate (m2); +13.4 ps signed (m1) | runs m2, m1 |
-| hold at SS, TT and FF | slack >= 0 | -14.0 ps at FF routed before repair, +8.0 ps on the repair's estimate (m2); -15.1 ps signed (m1) | runs m2, m1 |
-| scan shift at 100 MHz | slack >= 0 | +4,348.7 ps setup at SS, hold as in func | run m1 |
-| port registers within 5% of the mean clock arrival | 58.8 ps | 16.2 ps at the tree (c5), 29.2 ps at global route (m2); 55.3 ps signed (m1) | runs c5, m2, m1 |
-| clock insertion delay, `core_clk` at SS | reported | 274.7 to 382.8 ps, mean 328.3, at the tree (c5); 312.0 to 429.8 ps at global route (m2) | runs c5, m2 |
-| clock-pin slew (ASAP7) | <= 60 ps | 57.7 ps | run m1 |
-| slew at every pin | <= 320 ps | 20 pins over at SS routed before repair (m2); 35 signed (m1) | runs m2, m1 |
-| router markers | none | 0 after routing (m2); 1 signed (m1) | runs m2, m1 |
-| die area | <= 28,500 um2 | 250.56 x 113.40 um, 28,413 um2 | run m2 floorplan |
+| core clock, setup at SS with OCV | 1.176 ns, slack >= 0 | +14.0 ps on the final block (own extraction); sign-off's slack check passed | run m3 |
+| hold at SS, TT and FF | slack >= 0 | +4.2 ps at FF, +22.5 ps at SS (own extraction, `scan_en` free); sign-off's slack check passed | run m3 |
+| flow targets: setup >= +10 ps, hold >= +5 ps | specification, Margins | setup met, hold missed by 0.8 ps at FF | run m3 |
+| port registers within 5% of the mean clock arrival | 58.8 ps | 39.8 ps at SS on the final block (own extraction) | run m3 |
+| clock insertion delay, `core_clk` at SS | reported | 290.1 to 438.6 ps, mean 329.8, routed | run m3 |
+| slew at every pin | <= 320 ps | 0 pins over (own extraction); sign-off's electrical check passed | run m3 |
+| router markers | none | 0 after both routes; sign-off's routing and drc checks passed | run m3 |
+| die area | <= 28,500 um2 | 250.56 x 113.40 um, 28,413 um2; sign-off's goals passed | run m3 |
 | unicast latency, pin to pin | <= 11 cycles | 8 | bench `workload`, CI |
 | sustained enqueue rate | >= 1.0 per cycle | 1.000 | bench `workload`, CI |
 | 32-destination multicast | <= 8 cycles | 8.00 | bench `workload`, CI |
 | rate under credit stalls | reported | 0.757 at `STAGE_DEPTH` 12 | bench `credit_stall`, CI |
-| coverage and mutants | lines and branches >= 90% | 100%, 100%; mutants 30 of 30 and 20 of 20 | CI |
-| static IR drop | <= 3% per rail | 2.65% (estimate) | run m1 |
+| coverage and mutants | lines and branches >= 90% | 100%, 100%; mutants 30 of 30 and 20 of 20 | CI; sign-off in run m3 passed both |
+| static IR drop | <= 3% per rail | sign-off's ir check passed (figure not copied yet) | run m3 |
 | power at SS | reported | 107.7 mW, of which macros 98.6 (estimate) | run m1 |
-| SLVT share | <= 28% of instances | 8.28% of the cells at global route (m2); 3.99% signed (m1) | runs m2, m1 |
-| approved cell list | no cell off the list | none in the final netlist of run m1 | `make check-netlist` in run m1 |
-| south pin order | the queue manager's order | as planned, placed and routed | `check_floorplan.tcl` at placement in CI, on the routed block in run m1 |
+| SLVT share | <= 28% of instances | 8.13% of the final cells (own report) | run m3 |
+| approved cell list | no cell off the list | not yet checked on the final netlist of run m3; none in run m1 | run m1 |
+| south pin order | the queue manager's order | as planned and placed | `check_floorplan.tcl` at placement in CI |
 
 The project's own checks (cell list and SLVT share, floorplan at placement
 and after routing, scan flush through all eight chains, four-state reset)
-passed on the final netlist and database of run m1. They have not run on a
-block of the current flow.
+passed on the final netlist and database of run m1. They had not run on
+the block of run m3 when the session ended.
 
 ## Layout of the repository
 
