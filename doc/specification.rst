@@ -378,8 +378,12 @@ The second pass reads the extraction of the first, so its figures before
 repair are those of the routed block. It repairs only when a sign-off limit
 is missed there (setup or hold below 0 at SS or FF, hold read with
 ``scan_en`` free, or a pin over the slew limit), and then to the flow
-targets, because a new route costs as much as the first pass's. A flow
-target missed with every limit met is reported and not repaired. With
+targets, because a new route costs as much as the first pass's. When
+setup alone is missed, it first swaps the cells of the paths below the
+setup target to SLVT, whose drawing equals the LVT and RVT cells' but for
+the implant layers, with the incremental global route closed so that every
+wire stays; the full repair follows only if a limit is still missed. A
+flow target missed with every limit met is reported and not repaired. With
 nothing to repair it routes nothing and writes the database unchanged. The final chain order is
 written to ``7_eco2_scan_chains.csv``, which the scan flush simulation reads.
 
