@@ -30,11 +30,13 @@ ci: check-lib-selftest check-floorplan-selftest signoff-ci scan check-netlist-sy
 # The command judges the routed block. The project's own scripts then check
 # what it does not measure: the approved list and the SLVT share of the
 # final netlist, the floorplan at placement and the pins of the routed
-# database, the scan chains and the four-state reset simulation. Every step
+# database, the scan chains, the four-state reset simulation, the abstract
+# and the timing models. The hand-off views are built first, since the
+# planted model fault of the faults check damages one of them. Every step
 # runs, and the target fails if any of them failed.
 SIGNOFF_ARGS ?= --record
 
-signoff: $(PNR_DIR)/efu.gds $(PNR_DIR)/final.v
+signoff: $(PNR_DIR)/efu.gds $(PNR_DIR)/final.v $(HANDOFF_VIEWS)
 	@status=0; \
 	signoff run signoff/efu.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
@@ -51,5 +53,7 @@ signoff-own:
 	step floorplan-final eval 'present $(PNR_DIR)/final.odb && env PNR_CHECK_DB=$(PNR_DIR)/final.odb PNR_CHECK_FINAL=1 $(PNR_CHECK)'; \
 	step scan-flush eval 'present $(SCAN_NETLIST) && $(MAKE) --no-print-directory scan-sim'; \
 	step four-state eval 'present $(FOUR_STATE_NETLIST) && $(MAKE) --no-print-directory four-state'; \
+	step abstract eval '$(MAKE) --no-print-directory check-abstract'; \
+	step models eval '$(MAKE) --no-print-directory check-models'; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"

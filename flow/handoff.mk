@@ -12,8 +12,13 @@ HANDOFF_FILES = efu.gds efu.lef $(HANDOFF_CORNERS:%=efu_%.lib) efu.v $(HANDOFF_C
 
 .PHONY: handoff check-models check-models-selftest
 
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+
+# The views, then the checks of the abstract and of the timing models
+handoff: $(HANDOFF_VIEWS)
 	@cd $(HANDOFF_DIR) && ls -l $(HANDOFF_FILES)
+	$(MAKE) --no-print-directory check-abstract
+	$(MAKE) --no-print-directory check-models
 
 # Abstract
 $(HANDOFF_DIR)/efu.lef: $(HANDOFF_DB) flow/scripts/handoff.tcl
@@ -33,13 +38,14 @@ ABSTRACT_CHECK = ABSTRACT_DB=$(ABSTRACT_DB) ABSTRACT_GDS=$(ABSTRACT_GDS) openroa
 
 .PHONY: check-abstract check-abstract-selftest
 
-handoff: check-abstract
-
-check-abstract: $(ABSTRACT_LEF) $(ABSTRACT_GDS)
+# Like the model check, it builds nothing: a missing file fails it.
+check-abstract:
+	@for file in $(ABSTRACT_LEF) $(ABSTRACT_GDS) $(ABSTRACT_DB); do test -f $$file || { echo "FAIL: $$file is missing"; exit 1; }; done
 	ABSTRACT_LEF=$(ABSTRACT_LEF) $(ABSTRACT_CHECK)
 
-check-abstract-selftest: $(ABSTRACT_LEF) $(ABSTRACT_GDS) tests/cases/abstract_faults.py
-	@set -e; mkdir -p $(ABSTRACT_SELFTEST_DIR); \
+check-abstract-selftest: tests/cases/abstract_faults.py
+	@set -e; for file in $(ABSTRACT_LEF) $(ABSTRACT_GDS) $(ABSTRACT_DB); do test -f $$file || { echo "FAIL: $$file is missing"; exit 1; }; done; \
+	mkdir -p $(ABSTRACT_SELFTEST_DIR); \
 	python3 tests/cases/abstract_faults.py $(ABSTRACT_LEF) --out $(ABSTRACT_SELFTEST_DIR); \
 	expect() { \
 	  wanted=$$1; item=$$2; lef=$$3; \
@@ -87,8 +93,15 @@ $(HANDOFF_DIR)/approved.txt: $(LIB_DIR)/approved.txt
 MODEL_CHECK = env MODEL_CHECK_DB=$(HANDOFF_DB) MODEL_CHECK_SPEF=$(HANDOFF_SPEF) MODEL_CHECK_SDC=$(HANDOFF_DIR)/efu_func.sdc \
   openroad -no_init -exit -threads $(PNR_THREADS) scripts/check_model.tcl
 
-check-models: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/efu_%.lib) $(HANDOFF_DIR)/efu_func.sdc
+# The check reads the views and the database as they are and builds
+# nothing, so that it can run in a copy of the project (the planted model
+# fault) without starting a stage: a missing file fails it. make handoff
+# builds the views and then runs it.
+MODEL_CHECK_FILES = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/efu_%.lib) $(HANDOFF_DIR)/efu_func.sdc $(HANDOFF_DB) $(HANDOFF_SPEF)
+
+check-models:
 	@status=0; \
+	for file in $(MODEL_CHECK_FILES); do test -f $$file || { echo "FAIL: $$file is missing"; echo "MODEL CHECK FAIL: missing view"; exit 1; }; done; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  echo "== model at $$corner"; \
 	  MODEL_CHECK_CORNER=$$corner MODEL_CHECK_LIB=$(HANDOFF_DIR)/efu_$$corner.lib MODEL_CHECK_WORK=$(HANDOFF_DIR)/check/$$corner $(MODEL_CHECK) || status=1; \
@@ -100,8 +113,9 @@ check-models: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/efu_%.lib) $(HANDOFF_DIR)/efu_f
 # input's setup arc is 20 ps larger.
 MODEL_SELFTEST_PIN ?= ev_data[17]
 
-check-models-selftest: $(HANDOFF_DIR)/efu_ss.lib $(HANDOFF_DIR)/efu_func.sdc
-	@set -e; mkdir -p $(HANDOFF_DIR)/selftest; \
+check-models-selftest:
+	@set -e; for file in $(MODEL_CHECK_FILES); do test -f $$file || { echo "FAIL: $$file is missing"; exit 1; }; done; \
+	mkdir -p $(HANDOFF_DIR)/selftest; \
 	python3 tests/cases/model_arc_changed.py $(HANDOFF_DIR)/efu_ss.lib '$(MODEL_SELFTEST_PIN)' setup_rising 20 $(HANDOFF_DIR)/selftest/efu_ss.lib; \
 	log=$(HANDOFF_DIR)/selftest/check.log; \
 	echo "== $(HANDOFF_DIR)/selftest/efu_ss.lib (expect FAIL on $(MODEL_SELFTEST_PIN) setup)"; \
