@@ -236,8 +236,8 @@ alone, by working cases through the script.
      - low
      - The repair stages and sign-off read the slew at every clock pin on
        the routed wires.
-     - not yet covered, because no sign-off run has read a block of this
-       tree (run m2 stopped in its repair stage)
+     - sign-off's clocks check of run m3s, on the routed block of this
+       tree (57.6 ps at TT, limit 60, at every one of 11,772 clock pins)
    * - K4
      - Lifting and padding share ten passes, and a late unit that cannot be
        lifted stays late without a message.

@@ -9,9 +9,9 @@ clock pins, two reset pins, scan and the supply straps. The ports and
 registers are specified in the Corfu-EFU interface document, and the plan of
 the block in the Corfu-EFU specification.
 
-The block is not signed off. The figures that these notes quote stand in the
-table under Figures of the block, each with the run that measured it. The
-hand-off views have not yet been built from a run in the run table.
+The figures that these notes quote stand in the table under Figures of the
+block, each with the run that measured it. The hand-off views were built by
+``make handoff`` from the final database of run m3.
 
 Placement and pins
 ------------------
@@ -23,7 +23,7 @@ band. The outline therefore follows the netlist, and you take it from the
 abstract's ``SIZE``. The outline of the latest runs is in the table under
 Figures of the block, and the die area is held to at most 28,500 um2.
 
-Signal pins stand on the north and south edges only. In runs m1 and m2
+Signal pins stand on the north and south edges only. In run m3
 each is an M5 shape of 0.024 x 0.192 um at the die edge, on the M5 track
 grid (48 nm), with at least two tracks between neighbours. Each group of
 pins is centred under the units that serve it, and the gaps between groups
@@ -54,8 +54,9 @@ Figures of the block.
 
 Signals inside the block use M1 to M7. The supply pins are the M8 and M9
 straps. The abstract obstructs every layer that the block uses, M1 to M9,
-over the whole die. Your chip routes nothing across the block, and reaches
-its signal pins at the edges and its supply straps from above.
+over the whole die, and also the threshold-voltage implant layers of its
+cells. Your chip routes nothing across the block, and reaches its signal
+pins at the edges and its supply straps from above.
 
 The budgets at the pins are the specification's targets, counted from the
 mean clock arrival at the block's port registers at SS:
@@ -105,6 +106,11 @@ given, and reaches the pin earlier by that delay. The model's setup, hold
 and clock-to-output arcs are counted from the clock pin and already include
 the block's tree. Do not add the insertion delay again with
 ``set_clock_latency`` on the block's pins.
+
+The insertion delays in the table and the mean arrivals in the hand-off SDC
+include the delay of the BUFx4 that the SDC sets as the driver of each clock
+pin. The models are written without driving cells, so their clock-tree arcs
+start at the pin and leave that driver to your tree.
 
 Resets
 ------
@@ -166,7 +172,7 @@ Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the block's top straps. In the power
-grid of runs m1 and m2 the M9 straps run north to south over the whole core,
+grid of run m3 the M9 straps run north to south over the whole core,
 1.6 um wide on a 21.6 um pitch for each net, and the M8 straps run east to
 west, 1.6 um wide on a 10.8 um pitch. Connect your grid to the M9 straps.
 Below them the grid steps down through M7, M6 and M5 straps to the M1 and M2
@@ -227,6 +233,7 @@ File                          Content
 ``efu_func.sdc``              functional mode constraints
 ``efu_shift.sdc``             scan shift constraints
 ``approved.txt``              the approved cell list
+``dont_use.txt``              the dont-use list, with the reason of each entry
 ============================  ================================================
 
 Constraints
@@ -297,17 +304,18 @@ the installed ASAP7 Liberty. It leaves out the cells whose drive is not a
 whole number, the AOI and OAI cells with a three-high series stack, and
 the SLVT flops, latches and clock gates. The final netlist holds only these
 cells and at most 28% SLVT instances. Use the list for any cell that you add
-to the block in an ECO.
+to the block in an ECO. The head of each list gives its rules and the count
+of cells that each rule removes. ``dont_use.txt`` also names the approved
+cells that the flow avoids (clock gates outside their wrapper, scan flops
+outside the scan stage, cells without layout), each with its reason.
 
 Figures of the block
 --------------------
 
-Each figure below names the run that measured it. Figures after routing
-come from run m1, the last recorded run of ``make signoff``, with the clock
-tree and floorplan of that time. The current tree has been measured only on
-placement estimates, in run c5 and in the tree stage of run m2. Figures
-marked as estimates rest on the typical-only Liberty of the macros or on
-placement estimates.
+Each figure below names the run that measured it. Run m3 is the last
+routed block, and m3s is the sign-off step on its final database, whose
+figures are those of the sign-off command. Figures marked as estimates rest
+on the typical-only Liberty of the macros.
 
 .. list-table::
    :header-rows: 1
@@ -317,85 +325,79 @@ placement estimates.
      - Value
      - Run
    * - die outline
-     - 250.56 x 113.40 um
-     - m2, floorplan stage
-   * - die outline of the earlier netlist
-     - 251.3 x 113.4 um (28,493.1 um2)
-     - m1
+     - 250.56 x 113.40 um (28,413.5 um2)
+     - m3s
    * - pin pitch, event input and each lane
      - 0.144 um
-     - m2, floorplan stage
+     - m3, floorplan stage
    * - pin pitch, release and free
      - 0.768 um
-     - m2, floorplan stage
+     - m3, floorplan stage
    * - pin pitch, north edge
      - 0.528 um
-     - m2, floorplan stage
+     - m3, floorplan stage
    * - ``core_clk`` insertion delay at SS, min, mean, max
-     - 274.7, 328.3, 382.8 ps (estimate)
-     - c5
+     - 290.1, 329.8, 438.6 ps
+     - m3, final block
    * - ``core_clk`` insertion delay at FF, min, mean, max
-     - 175.6, 209.7, 250.2 ps (estimate)
-     - mean c5, min and max m2 tree stage
+     - 182.6, 217.4, 309.7 ps
+     - m3, final block
    * - ``axi_clk`` insertion delay at SS, min, mean, max
-     - 325.1, 327.2, 328.8 ps (estimate)
-     - mean c5, min and max m2 tree stage
+     - 314.1, 316.1, 317.9 ps
+     - m3, final block
    * - ``axi_clk`` insertion delay at FF, min, mean, max
-     - 206.1, 208.1, 209.5 ps (estimate)
-     - m2 tree stage
+     - 201.1, 203.3, 204.7 ps
+     - m3, final block
    * - insertion delay at TT
-     - not measured, carried by the TT model's clock-tree path arcs
+     - not reported, carried by the TT model's clock-tree path arcs
      - none
-   * - port registers, worst offset from the mean at SS
-     - 16.2 ps (estimate)
-     - c5
-   * - port registers, worst offset from the mean after routing
-     - 55.3 ps
-     - m1
-   * - clock-pin slew after routing (limit 60 ps)
-     - 57.7 ps
-     - m1
-   * - setup slack, SS
-     - +13.4 ps
-     - m1
-   * - hold slack, FF
-     - -15.1 ps on one scan hop
-     - m1
+   * - port registers, worst offset from the mean, ``core_clk``, SS and FF
+     - 39.8 and 33.6 ps
+     - m3s
+   * - port registers, worst offset from the mean, ``axi_clk``, SS
+     - 1.7 ps
+     - m3s
+   * - clock-pin slew, TT (limit 60 ps)
+     - 57.6 ps
+     - m3s
+   * - setup slack, SS, TT, FF
+     - +14.0, +235.8, +318.1 ps
+     - m3s
+   * - hold slack, SS, TT, FF
+     - +22.5, +12.5, +4.2 ps
+     - m3s
    * - setup slack in ``shift``, SS
-     - +4,348.7 ps
-     - m1
-   * - static IR drop at SS, worst rail
-     - 2.65% (estimate)
-     - m1
-   * - power at SS
-     - 107.7 mW (estimate)
-     - m1
+     - +4,387.9 ps
+     - m3s
+   * - static IR drop at SS, VDD and VSS
+     - 2.10% and 2.36% (estimate)
+     - m3s
+   * - power at SS on the sustained workload
+     - 108.8 mW (estimate)
+     - m3s
    * - macros' share of the power at SS
      - 98.6 mW (estimate)
-     - s1
+     - m3s
    * - scan chain lengths, chains 0 to 5, 6, 7
      - 1,668, 1,669, 91 flops
-     - m2, scan stage
-   * - placed cells, utilization after routing
-     - 55,844, 56.58%
-     - m1
+     - m3s
+   * - placed cells, utilization
+     - 53,957, 56.2%
+     - m3s
    * - SLVT share of the final netlist
-     - 3.99%
-     - m1
+     - 8.13%
+     - m3s
 
 Known weaknesses
 ----------------
 
-* The block is not signed off. Run m1 missed hold at FF on one scan hop,
-  left 35 pins over the 320 ps slew limit at SS, and kept one router marker
-  at a directory macro pin. The floorplan now leaves a gap in each macro
-  stack against that marker, which no recorded run has routed yet.
-* The insertion delay of the current tree is known only on placement
-  estimates. Routing raised the latest ``core_clk`` register from 464.7 to
-  568.7 ps in run r1, with the earlier tree. The routed figures of run m2
-  will differ from those in the table.
-* The port window was met by 3.5 ps in run m1, and a later route can take
-  it over.
+* No ``make signoff`` from a clean checkout at one commit has ended yet.
+  The final database of run m3 is signed off by its sign-off step (run
+  m3s), and the views were built from it.
+* Hold at FF is +4.2 ps, under the flow's own target of 5 ps. The margin
+  to the limit is small, so check the block's hold paths at FF in your flat
+  timing of the chip.
+* Clock-pin slew after routing is 57.6 ps at TT against the limit of 60.
 * The hand-off SDC holds the SS arrival at the ports, which makes hold at
   the ports at FF pessimistic on outputs and optimistic on inputs.
 * The timing models carry no OCV, and a derate on the model instance only

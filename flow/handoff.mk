@@ -8,7 +8,7 @@ export HANDOFF_DIR HANDOFF_DB HANDOFF_SPEF
 
 HANDOFF_RUN = mkdir -p $(HANDOFF_DIR)/logs && bash -o pipefail -c '$(2) $(PNR_OPENROAD) $(3) 2>&1 | tee $(HANDOFF_DIR)/logs/$(1).log'
 
-HANDOFF_FILES = efu.gds efu.lef $(HANDOFF_CORNERS:%=efu_%.lib) efu.v $(HANDOFF_CORNERS:%=efu_%.spef) efu_func.sdc efu_shift.sdc approved.txt
+HANDOFF_FILES = efu.gds efu.lef $(HANDOFF_CORNERS:%=efu_%.lib) efu.v $(HANDOFF_CORNERS:%=efu_%.spef) efu_func.sdc efu_shift.sdc approved.txt dont_use.txt
 
 .PHONY: handoff check-models check-models-selftest
 
@@ -87,6 +87,9 @@ $(HANDOFF_DIR)/efu.v: $(HANDOFF_DB)
 	mkdir -p $(HANDOFF_DIR) && cp $(PNR_DIR)/final.v $@
 
 $(HANDOFF_DIR)/approved.txt: $(LIB_DIR)/approved.txt
+	mkdir -p $(HANDOFF_DIR) && cp $< $@
+
+$(HANDOFF_DIR)/dont_use.txt: $(LIB_DIR)/dont_use.txt
 	mkdir -p $(HANDOFF_DIR) && cp $< $@
 
 # Model check against the block

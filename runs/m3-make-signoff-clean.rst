@@ -218,5 +218,82 @@ four-state) had not run. The session ended before the verdict, so no
 SIGNOFF line and no ``runs/signoff.csv`` of m3 exist, and the block is not
 signed off.
 
-Not done in this run: the hand-off views (``make handoff``), the routed
-layout picture of this block, and the release.
+Sign-off step again at ``36bf0ce``
+----------------------------------
+
+The faults check of that run was still running, because the clean copy of
+its model fault ran ``make check-models``, whose prerequisites led make back
+through the Liberty models and ``final.odb`` to ``7_eco.odb``. That database
+was older than the repair script of ``f9cc9bd``, so the copy started the
+first repair pass again (its log shows the pass's repair and router)::
+
+    worst slacks (setup SS, FF, hold SS, FF) 10.16997601311104 346.91655242789733 18.80209884194197 -10.200618168713135 ps, 6 slew misses: repair 1
+
+``36bf0ce`` makes ``make signoff`` build the hand-off views ahead of the
+sign-off command, lets the model and abstract checks build nothing (a
+missing file fails them), names every file of the model check in the
+fault's ``needs`` and adds both checks to the own checks. On the final
+database of m3, ``make handoff`` built every view in 16 minutes::
+
+    ABSTRACT CHECK PASS
+    MODEL CHECK PASS: every port within 3.0 ps at SS
+    MODEL CHECK PASS: every port within 3.0 ps at TT
+    MODEL CHECK PASS: every port within 3.0 ps at FF
+
+The clone was then moved to ``36bf0ce``, which changes nothing that the
+stages read, and the sign-off step was run again on the same database with
+``make -o build/pnr/7_eco.odb -o build/pnr/7_eco.spef signoff``. The
+sign-off command ran for 31 minutes and the own checks for 12 more::
+
+    PASS  faults       5 of 5 items passed, 480 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS efu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The lock check is not applicable in a clone that has no locked limits beside
+it; run in the project's own checkout, ``signoff run --only lock`` passed.
+The own checks that followed passed::
+
+    PASS: SLVT share 8.13% of 53957 standard cells (limit 28%)
+    114 passed, 0 failed            (floorplan at placement)
+    113 passed, 0 failed            (floorplan after routing)
+    SCAN FLUSH PASS
+    FOUR-STATE PASS
+    ABSTRACT CHECK PASS
+    MODEL CHECK PASS               (SS, TT and FF)
+    OWN CHECKS PASS
+
+Sign-off's figures of this database (``runs/signoff.csv`` was written by
+this step):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, SS, TT, FF (``func``)
+     - +14.0, +235.8, +318.1 ps
+   * - hold slack, SS, TT, FF
+     - +22.5, +12.5, +4.2 ps
+   * - setup slack in ``shift``, SS
+     - +4,387.9 ps
+   * - worst slew, SS
+     - 303.4 ps at ``u_expand.g_row[6].qid_q[13]`` D (limit 320)
+   * - clock-pin slew, TT
+     - 57.6 ps at ``u_lane1.steer_word[90]`` (limit 60)
+   * - port registers from the mean, SS, ``core_clk``
+     - 39.8 ps (limit 58.8)
+   * - static IR drop, VDD and VSS
+     - 2.10% and 2.36% (limit 3%)
+   * - power at SS on ``workload``, of which macros
+     - 108.8 mW, 98.6 mW
+   * - die area, utilization
+     - 28,413.5 um2, 56.2%
+
+So the database of m3 is signed off, but not by one ``make signoff`` from a
+clean checkout at one commit: its clone was moved forward during the run,
+and its sign-off step ran at a later commit than its stages. Two of the
+flow's own targets are missed with the limits met: hold at FF (+4.2 ps
+against 5 ps) and clock-pin slew after routing (57.6 ps at TT against the
+54 ps that the tree holds on its estimate).
+
+Not done in this run: the release.

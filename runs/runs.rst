@@ -190,6 +190,17 @@ estimate, because their Liberty is typical only (derated by 10%).
      - not measured
      - 57,805 at global route; 53,957 cells final
 
+   * - m3s
+     - ``36bf0ce``, sign-off step on the final database of m3
+     - ``make handoff``, ``signoff run``, own checks: SIGNOFF PASS, OWN CHECKS PASS
+     - +14.0 (sign-off)
+     - 0
+     - +4.2 (FF, sign-off)
+     - 0 (global route)
+     - 0 (sign-off routing and drc)
+     - 8,515
+     - 53,957 cells
+
 Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``c1-c3-clock-tree.rst``, ``r1-route.rst``, ``s1-signoff.rst``,
 ``e1-e3-repair-after-route.rst``, ``e4-s2-repair-and-signoff.rst``,

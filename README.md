@@ -11,66 +11,59 @@ over AXI4-Lite. The block is one flat level, `efu`, on ASAP7 at 0.85 GHz,
 with 53,957 placed cells and 16 SRAM macros after routing and repair (run
 m3), built from the yield-approved cell list.
 
-![Routed layout, run m2 before repair: SRAM macros, pin bands, logic and routing on M2 to M7](runs/efu_routed.png)
+![Routed layout of the final block of run m3: SRAM macros with their names, pin bands, logic and routing on M2 to M7](runs/efu_routed.png)
 
 The picture is drawn by `make image-routed` (`flow/scripts/route_image.py`)
-from the routed database of run m2 before its repair stage; the block of
-run m3 has the same floorplan, and its picture has not been drawn.
+from the final database and GDS of run m3.
 
-**Status: not signed off.** Run m3, `make signoff` from a clean checkout
-(started at `b605547`; the repair stage's second pass and the sign-off step
-ran at `f9cc9bd`, after the pass was mended three times, see the record),
-routed the block with no router marker in either route, and the sign-off
-command passed every check that had ended when this was written: slack at
-SS, TT and FF in both modes, electrical (slew), parasitics, lvs, routing,
-drc, ir, power, clocks, sdc, gatesim, equiv, rtl, bench, coverage, mutants
-and goals (die-area goal included). Its `faults` check and the `record`
-step had not ended, and the project's own checks had not run on the block,
-when the session ended; no SIGNOFF verdict of m3 is recorded. The run does
-not count as one clean checkout at one commit, because its clone was moved
-forward four times before stages that had not yet begun. Every open item
-stands in `signoff/pending`.
-
-Since run m2 the global-route stage buffers the input ports and repairs
-setup and hold again after legalization (setup +37.0 ps on its estimate,
-against -72.5 ps in m2), the repair stage takes the wires off kept nets
-that end on a pin at a router window's edge, which stopped m2's router
-(run a1), and its second pass mends a setup miss by swapping cells to SLVT
-without a new route.
+**Status: the database of run m3 is signed off, but no `make signoff`
+from a clean checkout at one commit has ended yet.** The sign-off step of
+`make signoff` (hand-off views, the sign-off command, the own checks), run
+at `36bf0ce` on the final database of run m3, gave `SIGNOFF PASS efu: 28
+passed` (lock, frozen, antenna, rebuilt, levels and record not applicable)
+and `OWN CHECKS PASS` (run m3s). The stages of m3 ran from a clean
+checkout, but its clone was moved forward during the run, and its sign-off
+step ran at a later commit, so it is not the one clean run at one commit
+that closes the block. Run m4, `make signoff` from a clean checkout at
+`36bf0ce`, gave the figures of m3 to the last digit up to the clock tree
+and was still running when this was written. Two flow targets are missed
+with every limit met (hold at FF and clock-pin slew, below). Every open
+item stands in `signoff/pending`.
 
 ## Targets
 
-Each figure names its run: m3 is `make signoff` from a clean checkout
-started at `b605547`, whose repair and sign-off steps ran at `f9cc9bd`
-(see `runs/m3-make-signoff-clean.rst`); c5 is the clock tree on placement
-estimates. Timing and power near the SRAMs are estimates, because their
-Liberty is typical only.
+Each figure names its run: m3s is the sign-off step at `36bf0ce` on the
+final database of run m3 (see `runs/m3-make-signoff-clean.rst`), and the
+sign-off figures are those of `runs/signoff.csv`, which it wrote. Timing
+and power near the SRAMs are estimates, because their Liberty is typical
+only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.176 ns, slack >= 0 | +14.0 ps on the final block (own extraction); sign-off's slack check passed | run m3 |
-| hold at SS, TT and FF | slack >= 0 | +4.2 ps at FF, +22.5 ps at SS (own extraction, `scan_en` free); sign-off's slack check passed | run m3 |
-| flow targets: setup >= +10 ps, hold >= +5 ps | specification, Margins | setup met, hold missed by 0.8 ps at FF | run m3 |
-| port registers within 5% of the mean clock arrival | 58.8 ps | 39.8 ps at SS on the final block (own extraction) | run m3 |
-| clock insertion delay, `core_clk` at SS | reported | 290.1 to 438.6 ps, mean 329.8, routed | run m3 |
-| slew at every pin | <= 320 ps | 0 pins over (own extraction); sign-off's electrical check passed | run m3 |
-| router markers | none | 0 after both routes; sign-off's routing and drc checks passed | run m3 |
-| die area | <= 28,500 um2 | 250.56 x 113.40 um, 28,413 um2; sign-off's goals passed | run m3 |
-| unicast latency, pin to pin | <= 11 cycles | 8 | bench `workload`, CI |
-| sustained enqueue rate | >= 1.0 per cycle | 1.000 | bench `workload`, CI |
-| 32-destination multicast | <= 8 cycles | 8.00 | bench `workload`, CI |
-| rate under credit stalls | reported | 0.757 at `STAGE_DEPTH` 12 | bench `credit_stall`, CI |
-| coverage and mutants | lines and branches >= 90% | 100%, 100%; mutants 30 of 30 and 20 of 20 | CI; sign-off in run m3 passed both |
-| static IR drop | <= 3% per rail | sign-off's ir check passed (figure not copied yet) | run m3 |
-| power at SS | reported | 107.7 mW, of which macros 98.6 (estimate) | run m1 |
-| SLVT share | <= 28% of instances | 8.13% of the final cells (own report) | run m3 |
-| approved cell list | no cell off the list | not yet checked on the final netlist of run m3; none in run m1 | run m1 |
-| south pin order | the queue manager's order | as planned and placed | `check_floorplan.tcl` at placement in CI |
+| core clock, setup at SS with OCV | 1.176 ns, slack >= 0 | +14.0 ps | sign-off, run m3s |
+| hold at SS, TT and FF | slack >= 0 | +22.5, +12.5, +4.2 ps | sign-off, run m3s |
+| flow targets: setup >= +10 ps, hold >= +5 ps | specification, Margins | setup met, hold missed by 0.8 ps at FF | run m3s |
+| port registers within 5% of the mean clock arrival | 58.8 ps | 39.8 ps at SS | sign-off, run m3s |
+| clock-pin slew | <= 60 ps at TT (flow target 54 ps) | 57.6 ps, over the flow target | sign-off, run m3s |
+| clock insertion delay, `core_clk` at SS | reported | 290.1 to 438.6 ps, mean 329.8, routed | run m3 (own extraction) |
+| slew at every pin | <= 320 ps | 0 pins over, worst 303.4 ps at SS | sign-off, run m3s |
+| router markers | none | 0 after both routes, sign-off's routing and drc passed | run m3s |
+| die area | <= 28,500 um2 | 250.56 x 113.40 um, 28,413.5 um2, 56.2% utilization | sign-off, run m3s |
+| unicast latency, pin to pin | <= 11 cycles | 8 | bench `workload`, sign-off |
+| sustained enqueue rate | >= 1.0 per cycle | 1.000 | bench `workload`, sign-off |
+| 32-destination multicast | <= 8 cycles | 8.00 | bench `workload`, sign-off |
+| rate under credit stalls | reported | 0.757 at `STAGE_DEPTH` 12 | bench `credit_stall`, sign-off |
+| coverage and mutants | lines and branches >= 90% | 100%, 100%, mutants 100% | sign-off, run m3s |
+| static IR drop | <= 3% per rail | 2.10% VDD, 2.36% VSS | sign-off, run m3s |
+| power at SS | reported | 108.8 mW, of which macros 98.6 (estimate) | sign-off, run m3s |
+| SLVT share | <= 28% of instances | 8.13% of 53,957 cells | own check, run m3s |
+| approved cell list | no cell off the list | none off the list in the final netlist | own check, run m3s |
+| south pin order | the queue manager's order | as planned, placed and in the abstract | own checks, run m3s |
 
 The project's own checks (cell list and SLVT share, floorplan at placement
-and after routing, scan flush through all eight chains, four-state reset)
-passed on the final netlist and database of run m1. They had not run on
-the block of run m3 when the session ended.
+and after routing, scan flush through all eight chains, four-state reset,
+the abstract and the timing models at SS, TT and FF) passed on the final
+netlist and database of run m3 (run m3s).
 
 ## Layout of the repository
 
@@ -124,44 +117,59 @@ database. It took 13 minutes on this machine.
 `build/` may be a link to a folder outside the checkout. Every result is
 rebuilt from the committed files.
 
-`make signoff` runs outside CI. Run m1 took 4 h 53 min. In run m2 the
-route stage alone took 178 minutes (140 of them in the detailed route at 12
-threads, up to 26 GB), so allow about six hours. A stage that routes in
-detail takes the lock `/tmp/efu-router.lock` and refuses to start while
-another route holds it. It exits with the sign-off command's failure while
-any item is open.
+`make signoff` runs outside CI and takes about six and a half hours on
+this machine. In run m3 the route stage took 188 minutes (134 of them in
+the detailed route at 12 threads, up to 27 GB), the first repair pass 97
+minutes (86 in its detailed route), `make handoff` 16 minutes, the sign-off
+command 31 and the own checks 12. A stage that routes in detail takes the
+lock `/tmp/efu-router.lock` and refuses to start while another route holds
+it. The target exits with the sign-off command's failure while any item is
+open, and fails if any own check fails.
 
 Skew and insertion delay at the port registers are judged by the command's
 clock check, so the project has no script of its own for them.
 
+## Hand-off views
+
+`make handoff` writes the views of the final database under
+`build/handoff` and then runs `make check-abstract` and `make
+check-models`. `make signoff` builds them ahead of the sign-off command.
+Built from the final database of run m3, they passed both checks (run
+m3s). `doc/integration.rst` tells the integrator how to place, clock,
+reset, power and test the block and how to use these views.
+
+| File | Content |
+|---|---|
+| `efu.gds`, `efu.lef` | layout and abstract |
+| `efu.v` | final netlist |
+| `efu_ss.lib`, `efu_tt.lib`, `efu_ff.lib` | timing model of each corner, each written in a session of its own |
+| `efu_ss.spef`, `efu_tt.spef`, `efu_ff.spef` | parasitics for each corner (one set of extraction rules) |
+| `efu_func.sdc`, `efu_shift.sdc` | constraints of both modes, port delays as numbers |
+| `approved.txt` | the approved cell list with its derivation rules |
+| `dont_use.txt` | the dont-use list with the reason of each entry |
+
 ## Known weaknesses
 
-- No block of the current flow has been signed off. Run m2 stopped in its
-  first repair pass, and its repair estimate has not been compared with the
-  extraction of the repaired route.
-- The incremental route of the repair stopped twice on a pin without access
-  point on a flop that the repair had not touched, 6 to 9 um from the
-  nearest change (run m2). The stage takes that net's wire off and routes
-  again, which costs a restart of the router each time, and had not
-  converged. The stage now takes every signal wire off at the first such
-  pin and keeps the clock nets' wires, which has not yet run on a routed
-  block.
-- At global route, setup fell to -72.5 ps on the estimate after the hold
-  repair and the legalization that follows it, on paths through placement
-  buffers of BUFx2 round the directory macros (run m2). The repair after
-  routing found -122.2 ps there on the extraction.
-- One TIEHI drives the write masks of the four FIFO macros (fanout 256), and
-  its pins read up to 853 ps of slew with `scan_en` free (run m2). The net
-  is constant, so the repair's count leaves it out; whether sign-off counts
-  it is not known.
-- The hold repair cannot buffer a scan input that a port drives directly
-  (`scan_in[0]` to `u_expand.mc_data[9]`) until the repair stage puts the
-  port buffers back, and spent about 25 minutes on it at global route.
-- The route of run m2 took twice the time of run r1. Not traced.
+- No `make signoff` from a clean checkout at one commit has ended yet (see
+  Status).
+- Hold at FF is +4.2 ps on the final block of run m3, under the flow target
+  of 5 ps. The first repair pass repairs hold to 8 ps on its estimate, and
+  its route took 3.8 ps of it. The second pass repairs only a missed limit,
+  so the target miss stays.
+- Clock-pin slew after routing is 57.6 ps at TT (run m3s), within the 60 ps
+  limit but over the 54 ps that the tree stage holds on its estimate. No
+  stage checks the routed clock wires against the target.
+- The first repair pass lost 25.7 ps of setup between its estimate and its
+  route (run m3), and the second pass recovered it by swapping 15 cells to
+  SLVT. A larger loss would need a second repair route of about 90 minutes.
+- The repair route's first iterations sweep the whole block, so a repair of
+  a few hundred cells still costs about 90 minutes of detailed routing.
 - The hand-off SDCs hold the port delays as numbers from the mean register
   arrival at SS. At FF the mean arrival is smaller, so hold at the block's
   ports read from them at FF is pessimistic on outputs and optimistic on
   inputs.
 - The macros' Liberty is typical only and carries no OCV, and only a late
   clock-to-output: timing and power near the SRAMs are estimates.
-- Sign-off's DRC runs the deck on a sample of the die's windows.
+- Sign-off's DRC runs the deck on a sample of the die's windows. ASAP7 has
+  no LVS deck, and sign-off's LVS traces the metal to the cells' pins
+  without extracting devices.
