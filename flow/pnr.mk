@@ -96,7 +96,7 @@ export PNR_ROUTE_THREADS
 PNR_ROUTER_LOCK ?= /tmp/efu-router.lock
 PNR_ROUTER = ( flock -n 9 || { echo "FAIL: another detailed route holds $(PNR_ROUTER_LOCK)"; exit 75; }; $(1) ) 9>$(PNR_ROUTER_LOCK)
 
-.PHONY: cts route eco final gds image-routed slew-report
+.PHONY: cts route eco final gds image-routed slew-report probe-targets
 
 cts: $(PNR_DIR)/6_cts.odb
 route: $(PNR_DIR)/7_route.odb
@@ -143,5 +143,12 @@ slew-report:
 	$(call PNR_STAGE,$(PNR_REPORT_STAGE)_slew,slew_classes)
 
 # Routed layout picture
+# Flow targets on the final block
+# Lists the register paths under the hold target at FF and the clock pins
+# over the slew target at SS. It builds nothing.
+probe-targets:
+	@test -f $(PNR_DIR)/final.odb -a -f $(PNR_DIR)/final.spef || { echo "FAIL: final.odb or final.spef is missing"; exit 1; }
+	$(PNR_OPENROAD) scripts/probe_targets.tcl
+
 image-routed: $(PNR_DIR)/efu.gds $(PNR_DIR)/final.def scripts/pin_plan.tcl flow/scripts/route_image.py
 	klayout -zz -r flow/scripts/route_image.py

@@ -296,4 +296,35 @@ flow's own targets are missed with the limits met: hold at FF (+4.2 ps
 against 5 ps) and clock-pin slew after routing (57.6 ps at TT against the
 54 ps that the tree holds on its estimate).
 
+Probe of the missed flow targets
+--------------------------------
+
+``make probe-targets`` (``scripts/probe_targets.tcl``, both corners, the
+block's own extraction) read the two missed targets on the final database.
+Only two register paths lie under 5 ps of hold at FF::
+
+    hold_below_target 4.18 u_expand.walk_data[21]$_DFF_P_/QN -> u_expand.g_row[0].data_q[21]$_DFF_P_/D
+    hold_below_target 4.23 u_lane0.issue_entry[75]$_DFF_P_/QN -> u_expand.g_row[2].header_q[20]$_DFF_P_/SI
+
+The first is held by clock skew: the capturing register sits behind the
+gated clock of its row and is clocked 71 ps after the launching register
+(279.9 against 208.9 ps), while its data takes two gates and 18 ps of wire.
+
+Fifty of the 11,874 clock pins read more than 54 ps of slew at SS (63.0 ps
+at worst). They hang on eight leaf nets, six of them in lane 1::
+
+    clock_net_over clknet_3_5__leaf_u_lane1.steer_clk pins_over 19
+    clock_net_over clknet_3_0_0_u_lane1.g_stage[10].entry_clk pins_over 11
+    clock_net_over clknet_3_2_0_u_lane1.g_stage[3].entry_clk pins_over 6
+    clock_net_over clknet_3_0_0_u_lane1.g_stage[7].entry_clk pins_over 6
+    clock_net_over clknet_3_2_0_u_lane1.g_stage[2].entry_clk pins_over 5
+    clock_net_over clknet_3_0_0_u_lane1.g_stage[5].entry_clk pins_over 1
+    clock_net_over clknet_2_3_0_u_expand.g_row[0].row_clk pins_over 1
+    clock_net_over clknet_2_3_0_u_expand.g_row[6].row_clk pins_over 1
+
+The tree splits nets above 54 ps on its estimate, which takes clock wires on
+M5, so these leaf nets came out slower on the routed wires. Neither the
+wires nor the layers of those nets were read, so the cause in lane 1 is not
+traced further.
+
 Not done in this run: the release.
