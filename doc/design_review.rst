@@ -236,7 +236,7 @@ alone, by working cases through the script.
      - low
      - The repair stages and sign-off read the slew at every clock pin on
        the routed wires.
-     - sign-off's clocks check of run m3s, on the routed block of this
+     - sign-off's clocks check of runs m3s and m4, on the routed block of this
        tree (57.6 ps at TT, limit 60, at every one of 11,772 clock pins)
    * - K4
      - Lifting and padding share ten passes, and a late unit that cannot be

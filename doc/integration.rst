@@ -9,9 +9,10 @@ clock pins, two reset pins, scan and the supply straps. The ports and
 registers are specified in the Corfu-EFU interface document, and the plan of
 the block in the Corfu-EFU specification.
 
+The block is signed off by run m4, ``make signoff`` from a clean checkout.
 The figures that these notes quote stand in the table under Figures of the
-block, each with the run that measured it. The hand-off views were built by
-``make handoff`` from the final database of run m3.
+block, each with the run that measured it. The hand-off views were built
+from the final database of run m4.
 
 Placement and pins
 ------------------
@@ -23,7 +24,7 @@ band. The outline therefore follows the netlist, and you take it from the
 abstract's ``SIZE``. The outline of the latest runs is in the table under
 Figures of the block, and the die area is held to at most 28,500 um2.
 
-Signal pins stand on the north and south edges only. In run m3
+Signal pins stand on the north and south edges only. In run m4
 each is an M5 shape of 0.024 x 0.192 um at the die edge, on the M5 track
 grid (48 nm), with at least two tracks between neighbours. Each group of
 pins is centred under the units that serve it, and the gaps between groups
@@ -172,7 +173,7 @@ Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the block's top straps. In the power
-grid of run m3 the M9 straps run north to south over the whole core,
+grid of run m4 the M9 straps run north to south over the whole core,
 1.6 um wide on a 21.6 um pitch for each net, and the M8 straps run east to
 west, 1.6 um wide on a 10.8 um pitch. Connect your grid to the M9 straps.
 Below them the grid steps down through M7, M6 and M5 straps to the M1 and M2
@@ -312,10 +313,11 @@ outside the scan stage, cells without layout), each with its reason.
 Figures of the block
 --------------------
 
-Each figure below names the run that measured it. Run m3 is the last
-routed block, and m3s is the sign-off step on its final database, whose
-figures are those of the sign-off command. Figures marked as estimates rest
-on the typical-only Liberty of the macros.
+Each figure below names the run that measured it. Run m4 is the signed-off
+block, and its figures are those of the sign-off command unless marked as
+the final block's own report. Its final DEF, GDS and netlist are those of
+run m3. Figures marked as estimates rest on the typical-only Liberty of the
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -326,74 +328,71 @@ on the typical-only Liberty of the macros.
      - Run
    * - die outline
      - 250.56 x 113.40 um (28,413.5 um2)
-     - m3s
+     - m4
    * - pin pitch, event input and each lane
      - 0.144 um
-     - m3, floorplan stage
+     - m4, floorplan stage
    * - pin pitch, release and free
      - 0.768 um
-     - m3, floorplan stage
+     - m4, floorplan stage
    * - pin pitch, north edge
      - 0.528 um
-     - m3, floorplan stage
+     - m4, floorplan stage
    * - ``core_clk`` insertion delay at SS, min, mean, max
      - 290.1, 329.8, 438.6 ps
-     - m3, final block
+     - m4, final block report
    * - ``core_clk`` insertion delay at FF, min, mean, max
      - 182.6, 217.4, 309.7 ps
-     - m3, final block
+     - m4, final block report
    * - ``axi_clk`` insertion delay at SS, min, mean, max
      - 314.1, 316.1, 317.9 ps
-     - m3, final block
+     - m4, final block report
    * - ``axi_clk`` insertion delay at FF, min, mean, max
      - 201.1, 203.3, 204.7 ps
-     - m3, final block
+     - m4, final block report
    * - insertion delay at TT
      - not reported, carried by the TT model's clock-tree path arcs
      - none
    * - port registers, worst offset from the mean, ``core_clk``, SS and FF
      - 39.8 and 33.6 ps
-     - m3s
+     - m4
    * - port registers, worst offset from the mean, ``axi_clk``, SS
      - 1.7 ps
-     - m3s
+     - m4
    * - clock-pin slew, TT (limit 60 ps)
      - 57.6 ps
-     - m3s
+     - m4
    * - setup slack, SS, TT, FF
      - +14.0, +235.8, +318.1 ps
-     - m3s
+     - m4
    * - hold slack, SS, TT, FF
      - +22.5, +12.5, +4.2 ps
-     - m3s
+     - m4
    * - setup slack in ``shift``, SS
      - +4,387.9 ps
-     - m3s
+     - m4
    * - static IR drop at SS, VDD and VSS
      - 2.10% and 2.36% (estimate)
-     - m3s
+     - m4
    * - power at SS on the sustained workload
      - 108.8 mW (estimate)
-     - m3s
+     - m4
    * - macros' share of the power at SS
      - 98.6 mW (estimate)
-     - m3s
+     - m4
    * - scan chain lengths, chains 0 to 5, 6, 7
      - 1,668, 1,669, 91 flops
-     - m3s
+     - m4
    * - placed cells, utilization
      - 53,957, 56.2%
-     - m3s
+     - m4
    * - SLVT share of the final netlist
      - 8.13%
-     - m3s
+     - m4
 
 Known weaknesses
 ----------------
 
-* No ``make signoff`` from a clean checkout at one commit has ended yet.
-  The final database of run m3 is signed off by its sign-off step (run
-  m3s), and the views were built from it.
 * Hold at FF is +4.2 ps, under the flow's own target of 5 ps. The margin
   to the limit is small, so check the block's hold paths at FF in your flat
   timing of the chip.

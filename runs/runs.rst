@@ -201,9 +201,21 @@ estimate, because their Liberty is typical only (derated by 10%).
      - 8,515
      - 53,957 cells
 
+   * - m4
+     - ``36bf0ce``, clean checkout
+     - ``make signoff``: SIGNOFF PASS, OWN CHECKS PASS
+     - +14.0 (sign-off)
+     - 0
+     - +4.2 (FF, sign-off)
+     - 0 (global route)
+     - 0 (router, both routes; sign-off routing and drc)
+     - 8,515
+     - 53,957 cells
+
 Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``c1-c3-clock-tree.rst``, ``r1-route.rst``, ``s1-signoff.rst``,
 ``e1-e3-repair-after-route.rst``, ``e4-s2-repair-and-signoff.rst``,
 ``f1-macro-stack-gap.rst``, ``m1-make-signoff-clean.rst``,
 ``c4-c5-clock-latency.rst``, ``m2-make-signoff-clean.rst``,
-``a1-router-stops.rst``, ``m3-make-signoff-clean.rst``.
+``a1-router-stops.rst``, ``m3-make-signoff-clean.rst``,
+``m4-make-signoff-clean.rst``.

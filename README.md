@@ -9,61 +9,58 @@ reference count for each of 2,048 shared payloads and frees a payload when
 its last destination releases it. Software reaches the tables and counters
 over AXI4-Lite. The block is one flat level, `efu`, on ASAP7 at 0.85 GHz,
 with 53,957 placed cells and 16 SRAM macros after routing and repair (run
-m3), built from the yield-approved cell list.
+m4), built from the yield-approved cell list.
 
 ![Routed layout of the final block of run m3: SRAM macros with their names, pin bands, logic and routing on M2 to M7](runs/efu_routed.png)
 
 The picture is drawn by `make image-routed` (`flow/scripts/route_image.py`)
-from the final database and GDS of run m3.
+from the final database and GDS of run m3, whose DEF and GDS equal those
+of run m4.
 
-**Status: the database of run m3 is signed off, but no `make signoff`
-from a clean checkout at one commit has ended yet.** The sign-off step of
-`make signoff` (hand-off views, the sign-off command, the own checks), run
-at `36bf0ce` on the final database of run m3, gave `SIGNOFF PASS efu: 28
-passed` (lock, frozen, antenna, rebuilt, levels and record not applicable)
-and `OWN CHECKS PASS` (run m3s). The stages of m3 ran from a clean
-checkout, but its clone was moved forward during the run, and its sign-off
-step ran at a later commit, so it is not the one clean run at one commit
-that closes the block. Run m4, `make signoff` from a clean checkout at
-`36bf0ce`, gave the figures of m3 to the last digit up to the clock tree
-and was still running when this was written. Two flow targets are missed
-with every limit met (hold at FF and clock-pin slew, below). Every open
-item stands in `signoff/pending`.
+**Status: signed off.** Run m4, `make signoff` from a clean checkout at
+`36bf0ce`, gave `SIGNOFF PASS efu: 28 passed` (lock, frozen, antenna,
+rebuilt, levels and record not applicable) and `OWN CHECKS PASS`, and
+wrote `runs/signoff.csv` (see `runs/m4-make-signoff-clean.rst`). The lock
+check is not applicable in a clone without the locked limits beside it, and
+passes in the project's checkout. Two of the flow's own targets are missed
+with every limit met (hold at FF and clock-pin slew, below), and stand in
+`signoff/pending`. Release 1.0 has not been made.
 
 ## Targets
 
-Each figure names its run: m3s is the sign-off step at `36bf0ce` on the
-final database of run m3 (see `runs/m3-make-signoff-clean.rst`), and the
-sign-off figures are those of `runs/signoff.csv`, which it wrote. Timing
-and power near the SRAMs are estimates, because their Liberty is typical
-only.
+Each figure names its run: m4 is `make signoff` from a clean checkout at
+`36bf0ce` (see `runs/m4-make-signoff-clean.rst`), whose sign-off figures
+are those of `runs/signoff.csv`. Its final DEF, GDS and netlist are byte
+for byte those of run m3.
+Timing and power near the SRAMs are estimates, because their Liberty is
+typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.176 ns, slack >= 0 | +14.0 ps | sign-off, run m3s |
-| hold at SS, TT and FF | slack >= 0 | +22.5, +12.5, +4.2 ps | sign-off, run m3s |
-| flow targets: setup >= +10 ps, hold >= +5 ps | specification, Margins | setup met, hold missed by 0.8 ps at FF | run m3s |
-| port registers within 5% of the mean clock arrival | 58.8 ps | 39.8 ps at SS | sign-off, run m3s |
-| clock-pin slew | <= 60 ps at TT (flow target 54 ps) | 57.6 ps, over the flow target | sign-off, run m3s |
-| clock insertion delay, `core_clk` at SS | reported | 290.1 to 438.6 ps, mean 329.8, routed | run m3 (own extraction) |
-| slew at every pin | <= 320 ps | 0 pins over, worst 303.4 ps at SS | sign-off, run m3s |
-| router markers | none | 0 after both routes, sign-off's routing and drc passed | run m3s |
-| die area | <= 28,500 um2 | 250.56 x 113.40 um, 28,413.5 um2, 56.2% utilization | sign-off, run m3s |
+| core clock, setup at SS with OCV | 1.176 ns, slack >= 0 | +14.0 ps | sign-off, run m4 |
+| hold at SS, TT and FF | slack >= 0 | +22.5, +12.5, +4.2 ps | sign-off, run m4 |
+| flow targets: setup >= +10 ps, hold >= +5 ps | specification, Margins | setup met, hold missed by 0.8 ps at FF | run m4 |
+| port registers within 5% of the mean clock arrival | 58.8 ps | 39.8 ps at SS | sign-off, run m4 |
+| clock-pin slew | <= 60 ps at TT (flow target 54 ps) | 57.6 ps, over the flow target | sign-off, run m4 |
+| clock insertion delay, `core_clk` at SS | reported | 290.1 to 438.6 ps, mean 329.8, routed | run m4 (own extraction) |
+| slew at every pin | <= 320 ps | 0 pins over, worst 303.4 ps at SS | sign-off, run m4 |
+| router markers | none | 0 after both routes, sign-off's routing and drc passed | run m4 |
+| die area | <= 28,500 um2 | 250.56 x 113.40 um, 28,413.5 um2, 56.2% utilization | sign-off, run m4 |
 | unicast latency, pin to pin | <= 11 cycles | 8 | bench `workload`, sign-off |
 | sustained enqueue rate | >= 1.0 per cycle | 1.000 | bench `workload`, sign-off |
 | 32-destination multicast | <= 8 cycles | 8.00 | bench `workload`, sign-off |
 | rate under credit stalls | reported | 0.757 at `STAGE_DEPTH` 12 | bench `credit_stall`, sign-off |
-| coverage and mutants | lines and branches >= 90% | 100%, 100%, mutants 100% | sign-off, run m3s |
-| static IR drop | <= 3% per rail | 2.10% VDD, 2.36% VSS | sign-off, run m3s |
-| power at SS | reported | 108.8 mW, of which macros 98.6 (estimate) | sign-off, run m3s |
-| SLVT share | <= 28% of instances | 8.13% of 53,957 cells | own check, run m3s |
-| approved cell list | no cell off the list | none off the list in the final netlist | own check, run m3s |
-| south pin order | the queue manager's order | as planned, placed and in the abstract | own checks, run m3s |
+| coverage and mutants | lines and branches >= 90% | 100%, 100%, mutants 100% | sign-off, run m4 |
+| static IR drop | <= 3% per rail | 2.10% VDD, 2.36% VSS | sign-off, run m4 |
+| power at SS | reported | 108.8 mW, of which macros 98.6 (estimate) | sign-off, run m4 |
+| SLVT share | <= 28% of instances | 8.13% of 53,957 cells | own check, run m4 |
+| approved cell list | no cell off the list | none off the list in the final netlist | own check, run m4 |
+| south pin order | the queue manager's order | as planned, placed and in the abstract | own checks, run m4 |
 
 The project's own checks (cell list and SLVT share, floorplan at placement
 and after routing, scan flush through all eight chains, four-state reset,
 the abstract and the timing models at SS, TT and FF) passed on the final
-netlist and database of run m3 (run m3s).
+netlist and database of run m4.
 
 ## Layout of the repository
 
@@ -118,13 +115,13 @@ database. It took 13 minutes on this machine.
 `build/` may be a link to a folder outside the checkout. Every result is
 rebuilt from the committed files.
 
-`make signoff` runs outside CI and takes about six and a half hours on
-this machine. In run m3 the route stage took 188 minutes (134 of them in
-the detailed route at 12 threads, up to 27 GB), the first repair pass 97
-minutes (86 in its detailed route), `make handoff` 16 minutes, the sign-off
-command 31 and the own checks 12. A stage that routes in detail takes the
-lock `/tmp/efu-router.lock` and refuses to start while another route holds
-it. The target exits with the sign-off command's failure while any item is
+`make signoff` runs outside CI and took 5 h 52 min in run m4 on this
+machine: 156 minutes in the route stage (105 of them in the detailed route
+at 12 threads, up to 27 GB), 93 in the first repair pass (81 in its
+detailed route), 11 for the hand-off views, 27 for the sign-off command and
+14 for the own checks. A stage that routes in detail takes the lock
+`/tmp/efu-router.lock` and refuses to start while another route holds it.
+The target exits with the sign-off command's failure while any item is
 open, and fails if any own check fails.
 
 Skew and insertion delay at the port registers are judged by the command's
@@ -135,8 +132,7 @@ clock check, so the project has no script of its own for them.
 `make handoff` writes the views of the final database under
 `build/handoff` and then runs `make check-abstract` and `make
 check-models`. `make signoff` builds them ahead of the sign-off command.
-Built from the final database of run m3, they passed both checks (run
-m3s). `doc/integration.rst` tells the integrator how to place, clock,
+Built from the final database of run m4, they passed both checks. `doc/integration.rst` tells the integrator how to place, clock,
 reset, power and test the block and how to use these views.
 
 | File | Content |
@@ -151,13 +147,12 @@ reset, power and test the block and how to use these views.
 
 ## Known weaknesses
 
-- No `make signoff` from a clean checkout at one commit has ended yet (see
-  Status).
-- Hold at FF is +4.2 ps on the final block of run m3, under the flow target
+- Hold at FF is +4.2 ps on the final block of run m4, under the flow target
   of 5 ps. The first repair pass repairs hold to 8 ps on its estimate, and
-  its route took 3.8 ps of it. The second pass repairs only a missed limit,
+  its route took 3.8 ps of it. Two register paths lie under the target
+  (`make probe-targets`). The second pass repairs only a missed limit,
   so the target miss stays.
-- Clock-pin slew after routing is 57.6 ps at TT (run m3s), within the 60 ps
+- Clock-pin slew after routing is 57.6 ps at TT (run m4), within the 60 ps
   limit but over the 54 ps that the tree stage holds on its estimate. No
   stage checks the routed clock wires against the target.
 - The first repair pass lost 25.7 ps of setup between its estimate and its
