@@ -9,10 +9,12 @@ clock pins, two reset pins, scan and the supply straps. The ports and
 registers are specified in the Corfu-EFU interface document, and the plan of
 the block in the Corfu-EFU specification.
 
-The block is signed off by run m4, ``make signoff`` from a clean checkout.
-The figures that these notes quote stand in the table under Figures of the
-block, each with the run that measured it. The hand-off views were built
-from the final database of run m4.
+The block is signed off by run m4, ``make signoff`` from a clean checkout,
+and these notes go with release 1.0 (tag ``v1.0``): run m5 judged the same
+database again with the sign-off command's release bars, and ``make
+handoff`` built the hand-off views from it. The figures that these notes
+quote stand in the table under Figures of the block, each with the run that
+measured it; the release run read the same figures.
 
 Placement and pins
 ------------------

@@ -17,20 +17,25 @@ The picture is drawn by `make image-routed` (`flow/scripts/route_image.py`)
 from the final database and GDS of run m3, whose DEF and GDS equal those
 of run m4.
 
-**Status: signed off.** Run m4, `make signoff` from a clean checkout at
-`36bf0ce`, gave `SIGNOFF PASS efu: 28 passed` (lock, frozen, antenna,
-rebuilt, levels and record not applicable) and `OWN CHECKS PASS`, and
-wrote `runs/signoff.csv` (see `runs/m4-make-signoff-clean.rst`). The lock
-check is not applicable in a clone without the locked limits beside it, and
-passes in the project's checkout. Two of the flow's own targets are missed
-with every limit met (hold at FF and clock-pin slew, below), and stand in
-`signoff/pending`. Release 1.0 has not been made.
+**Status: signed off, release 1.0.** Run m4, `make signoff` from a clean
+checkout at `36bf0ce`, gave `SIGNOFF PASS efu: 28 passed` (lock, frozen,
+antenna, rebuilt, levels and record not applicable) and `OWN CHECKS PASS`,
+and wrote `runs/signoff.csv` (see `runs/m4-make-signoff-clean.rst`).
+Release 1.0 (tag `v1.0`) is that block: run m5 took run m4's database to
+`d422285`, whose design, constraints and flow stages equal those of
+`36bf0ce`, and `make signoff SIGNOFF_ARGS=--release` gave `SIGNOFF PASS
+efu: 30 passed` (frozen, antenna, rebuilt and levels not applicable; lock
+and record compared) and `OWN CHECKS PASS`; `make handoff` then passed its
+abstract and model checks (see `runs/m5-release-1.0.rst`). Two of the
+flow's own targets are missed with every limit met (hold at FF and
+clock-pin slew, below), and stand in `signoff/pending`.
 
 ## Targets
 
 Each figure names its run: m4 is `make signoff` from a clean checkout at
 `36bf0ce` (see `runs/m4-make-signoff-clean.rst`), whose sign-off figures
-are those of `runs/signoff.csv`. Its final DEF, GDS and netlist are byte
+are those of `runs/signoff.csv`; the release run m5 read the same figures
+from the same database. Its final DEF, GDS and netlist are byte
 for byte those of run m3.
 Timing and power near the SRAMs are estimates, because their Liberty is
 typical only.
@@ -102,6 +107,7 @@ sign-off. `make model` also needs rumur (Debian package `rumur`).
 | `make check-abstract` | the abstract LEF against the final database and the GDS's pin labels (run by `make handoff`), with a `-selftest` target |
 | `make check-models` | each Liberty model against the block's own timing at its corner, with a `-selftest` target |
 | `make signoff` | everything to GDS, then `signoff run signoff/efu.toml --record` and the project's own checks (`signoff-own`) |
+| `make signoff SIGNOFF_ARGS=--release` | the same with the release bars: any open item fails, and the figures are compared with `runs/signoff.csv` instead of written |
 | `make scan-sim`, `make four-state` | the scan flush and four-state simulations of the final netlist, each with a `-selftest` target |
 | `make ci` | the test command of CI |
 
@@ -132,7 +138,9 @@ clock check, so the project has no script of its own for them.
 `make handoff` writes the views of the final database under
 `build/handoff` and then runs `make check-abstract` and `make
 check-models`. `make signoff` builds them ahead of the sign-off command.
-Built from the final database of run m4, they passed both checks. `doc/integration.rst` tells the integrator how to place, clock,
+The views of release 1.0 are those of run m5, built from the final
+database of run m4; they passed both checks, and the record lists each
+file's checksum. `doc/integration.rst` tells the integrator how to place, clock,
 reset, power and test the block and how to use these views.
 
 | File | Content |
