@@ -96,11 +96,12 @@ export PNR_ROUTE_THREADS
 PNR_ROUTER_LOCK ?= /tmp/efu-router.lock
 PNR_ROUTER = ( flock -n 9 || { echo "FAIL: another detailed route holds $(PNR_ROUTER_LOCK)"; exit 75; }; $(1) ) 9>$(PNR_ROUTER_LOCK)
 
-.PHONY: cts route eco final gds image-routed slew-report probe-targets
+.PHONY: cts route eco hold final gds image-routed slew-report probe-targets
 
 cts: $(PNR_DIR)/6_cts.odb
 route: $(PNR_DIR)/7_route.odb
 eco: $(PNR_DIR)/7_eco2.odb
+hold: $(PNR_DIR)/7_hold.odb
 final: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/efu.gds
 
@@ -126,7 +127,16 @@ $(PNR_DIR)/7_eco.spef: $(PNR_DIR)/7_eco.odb flow/scripts/extract.tcl
 $(PNR_DIR)/7_eco2.odb: $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.spef flow/scripts/eco.tcl flow/scripts/port_buffers.tcl flow/scripts/boundary_pins.tcl flow/scripts/vt_swap.tcl
 	$(call PNR_ROUTER,$(call PNR_STAGE,7_eco2,eco,PNR_ECO_INPUT=7_eco PNR_ECO_OUTPUT=7_eco2))
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/7_eco2.odb flow/scripts/finish.tcl
+# Hold to the flow target by threshold-voltage swaps, with no route
+# The second pass repairs hold only below 0, so this stage reads its
+# extraction and slows the register paths under the target at FF.
+$(PNR_DIR)/7_eco2.spef: $(PNR_DIR)/7_eco2.odb flow/scripts/extract.tcl
+	$(call PNR_STAGE,7_eco2_extract,extract,PNR_EXTRACT_STAGE=7_eco2)
+
+$(PNR_DIR)/7_hold.odb: $(PNR_DIR)/7_eco2.odb $(PNR_DIR)/7_eco2.spef flow/scripts/hold_swap.tcl flow/scripts/vt_swap.tcl
+	$(call PNR_STAGE,7_hold,hold_swap)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/7_hold.odb flow/scripts/finish.tcl
 	$(call PNR_STAGE,8_finish,finish)
 
 $(PNR_DIR)/final.v $(PNR_DIR)/final.def $(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb ;

@@ -1,6 +1,6 @@
 # Fill and final views
 
-set read_stage_db 7_eco2.odb
+set read_stage_db 7_hold.odb
 set fast_corner 1
 set ::clock_tree_built 1
 source flow/scripts/setup.tcl
