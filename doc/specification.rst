@@ -387,6 +387,17 @@ flow target missed with every limit met is reported and not repaired. With
 nothing to repair it routes nothing and writes the database unchanged. The final chain order is
 written to ``7_eco2_scan_chains.csv``, which the scan flush simulation reads.
 
+A route can leave a few register paths between 0 and the hold target at
+FF, held there by the skew between gated clocks (4.18 ps in run m4). The
+hold stage (``7_hold``) reads the extraction of the second pass with
+``scan_en`` free and slows each such path by swapping one cell to the next
+slower flavour of the same drawing (SLVT to LVT, LVT to RVT): the
+launching flop first, then the cells after it. A swap stands only where
+the new master is on the approved list and the cell's outputs keep the
+setup target. Paths from or to a port are left alone, because their
+delays count from the clock arrival. No wire changes, so the stage needs
+no route.
+
 Margins
 ~~~~~~~
 
@@ -400,7 +411,7 @@ setup slack, SS                >= 0         >= +10 ps     global route (10 ps), 
                                                           pass (12 ps), second (10 ps)
 hold slack, SS and FF          >= 0         >= +5 ps      tree (5 ps), global route and
                                                           first repair pass (8 ps), second
-                                                          (5 ps)
+                                                          (5 ps), hold stage (5 ps at FF)
 slew at every pin              <= 320 ps    <= 288 ps     global route (20% under the
                                                           limit), repair (10% under it)
 clock-pin slew                 <= 60 ps TT  <= 54 ps SS   tree, nets split above 54 ps

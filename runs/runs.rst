@@ -221,6 +221,16 @@ estimate, because their Liberty is typical only (derated by 10%).
      - 0 (sign-off routing and drc)
      - 8,515
      - 53,957 cells
+   * - m6
+     - ``4b55bbe``, build of m4
+     - hold stage, final views, ``make signoff``: SIGNOFF PASS, OWN CHECKS PASS
+     - +14.0 (sign-off)
+     - 0
+     - +5.8 (FF, sign-off)
+     - 0 (global route, m4)
+     - 0 (sign-off routing and drc)
+     - 8,515
+     - 53,957 cells
 
 Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``c1-c3-clock-tree.rst``, ``r1-route.rst``, ``s1-signoff.rst``,
@@ -228,4 +238,4 @@ Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``f1-macro-stack-gap.rst``, ``m1-make-signoff-clean.rst``,
 ``c4-c5-clock-latency.rst``, ``m2-make-signoff-clean.rst``,
 ``a1-router-stops.rst``, ``m3-make-signoff-clean.rst``,
-``m4-make-signoff-clean.rst``, ``m5-release-1.0.rst``.
+``m4-make-signoff-clean.rst``, ``m5-release-1.0.rst``, ``m6-hold-stage.rst``.

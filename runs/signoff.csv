@@ -8,7 +8,7 @@ efu,core_area_um2,27632
 efu,die_area_um2,28413.5
 efu,excepted_endpoints,8
 efu,exceptions,6
-efu,hold_slack_ns,0.00418
+efu,hold_slack_ns,0.005761
 efu,max_delays_ns,11.176
 efu,period_ns,1.176
 efu,power_mw,108.844

@@ -1,0 +1,88 @@
+m6: hold stage on the signed-off block
+======================================
+
+Release 1.0 left hold at FF at +4.18 ps, under the flow target of 5 ps,
+because the second repair pass repairs hold only below 0. Two register
+paths lay under the target (run m3's probe). The first, from
+``u_expand.walk_data[21]`` to ``u_expand.g_row[0].data_q[21]``, runs
+through an RVT NAND2 and OA21 and is held by 71 ps of skew behind the row's
+gated clock. The second, from ``u_lane0.issue_entry[75]`` to the scan input
+of ``u_expand.g_row[2].header_q[20]``, runs through one RVT hold buffer.
+Both launch from LVT scan flops, whose RVT flavour has the same drawing
+and a longer clock-to-output, so a swap of the launching flop slows each
+path without a new wire.
+
+Commit ``4b55bbe`` adds the stage ``7_hold`` after the second repair pass
+(``flow/scripts/hold_swap.tcl``). It reads that pass's own extraction
+(``7_eco2.spef``), and ``final.odb`` now starts from ``7_hold.odb``.
+
+Run
+---
+
+``make signoff`` at ``4b55bbe`` in the build of run m4 (release 1.0),
+started at 13:19 with the machine shared with a CI run for its first 15
+minutes. The stages up to the second repair pass had unchanged inputs and
+were not run again. Make ran the extraction of the second pass, the hold
+stage, fill and the final views, the GDS, the hand-off views, the sign-off
+command and the own checks, in 43 minutes.
+
+Hold stage (``reports/7_hold.txt`` and its log)::
+
+    worst slacks (setup SS, FF, hold SS, FF) before: 14.04 345.48 22.46 4.18 ps; register paths under 5.0 ps at FF: 2
+    swapped u_expand.walk_data\[21\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R (path 4.18 ps; setup 837.2 ps at its outputs)
+    swapped u_lane0.issue_entry\[75\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R (path 4.23 ps; setup 925.1 ps at its outputs)
+    worst slacks (setup SS, FF, hold SS, FF) after: 14.04 345.48 22.46 5.76 ps; register paths under 5.0 ps at FF: 0; 2 cells swapped
+    stage 7_hold written in 231 s
+
+The final DEF differs from that of run m4 in the two flops' masters and in
+18 filler cells beside them, which fill takes in the flops' flavour. No
+wire differs, and the final netlist differs only in the two flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - m4, release 1.0
+     - m6
+   * - hold slack at FF, ``func`` and ``shift``
+     - +4.18 ps
+     - +5.76 ps
+   * - hold slack at SS, TT
+     - +22.5, +12.5 ps
+     - +22.5, +12.5 ps
+   * - setup slack at SS, TT, FF
+     - +14.0, +235.8, +318.1 ps
+     - +14.0, +235.8, +318.1 ps
+   * - clock-pin slew at TT
+     - 57.6 ps
+     - 57.6 ps
+   * - power at SS, leakage
+     - 108.84 mW, 3.324 mW
+     - 108.84 mW, 3.324 mW
+   * - IR drop, die area, placed cells, SLVT share
+     - 2.36%, 28,413.5 um2, 53,957, 8.13%
+     - the same
+
+The worst hold path at FF is now from ``u_lane0.issue_entry[103]`` to the
+scan input of ``u_lane0.lane_data[55]`` (+5.76 ps), which the stage did
+not touch. ``make probe-targets`` on the final block::
+
+    register paths under 5.0 ps of hold at FF: 0
+    clock pins over 54.0 ps of slew at SS: 50 of 11874
+
+Sign-off and own checks::
+
+    PASS  slack        36 of 36 items passed, 287 s
+    PASS  faults       5 of 5 items passed, 340 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS efu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    ABSTRACT CHECK PASS
+    MODEL CHECK PASS: every port within 3.0 ps at FF
+    OWN CHECKS PASS
+    real    42m58.502s
+    make signoff exit 0
+
+``runs/signoff.csv`` is from this run; only ``hold_slack_ns`` changed.
+Not run: ``make signoff`` from a clean checkout at ``4b55bbe``. The
+stages before the hold stage are those of run m4, whose inputs did not
+change. The clock-pin slew target is still missed.

@@ -100,6 +100,7 @@ sign-off. `make model` also needs rumur (Debian package `rumur`).
 | `make check-floorplan` | the placed design against the floorplan and scan plan |
 | `make cts`, `make route` | the clock tree and routing stages |
 | `make eco` | repair on the routed database in two passes, each on the extraction of the route before it: port buffers, the end of each scan chain, slew, setup and hold, with only the changed nets routed again |
+| `make hold` | the hold stage: register paths under the hold target at FF slowed by swapping a cell to a slower flavour of the same drawing, with no route |
 | `make probe-targets` | the register paths under the hold target at FF and the clock pins over the slew target at SS on the final block |
 | `make slew-report` | the pins near the slew limit of a routed and extracted stage (`PNR_REPORT_STAGE`) by driver, fanout, route and macros |
 | `make final`, `make gds` | fill, the final views and the GDS |
