@@ -9,12 +9,13 @@ clock pins, two reset pins, scan and the supply straps. The ports and
 registers are specified in the Corfu-EFU interface document, and the plan of
 the block in the Corfu-EFU specification.
 
-The block is signed off by run m4, ``make signoff`` from a clean checkout,
-and these notes go with release 1.0 (tag ``v1.0``): run m5 judged the same
-database again with the sign-off command's release bars, and ``make
-handoff`` built the hand-off views from it. The figures that these notes
-quote stand in the table under Figures of the block, each with the run that
-measured it; the release run read the same figures.
+These notes go with release 1.1 (tag ``v1.1``), the block of run m6. It
+is the block of run m4, signed off by ``make signoff`` from a clean
+checkout as release 1.0, with two launching flops swapped to RVT by the
+hold stage. Run m6 signed it off, run m7 judged it again with the sign-off
+command's release bars, and ``make handoff`` built the hand-off views from
+it. The figures that these notes quote stand in the table under Figures of
+the block, each with the run that measured it.
 
 Placement and pins
 ------------------
@@ -315,10 +316,11 @@ outside the scan stage, cells without layout), each with its reason.
 Figures of the block
 --------------------
 
-Each figure below names the run that measured it. Run m4 is the signed-off
-block, and its figures are those of the sign-off command unless marked as
-the final block's own report. Its final DEF, GDS and netlist are those of
-run m3. Figures marked as estimates rest on the typical-only Liberty of the
+Each figure below names the run that measured it. Run m6 is the block of
+release 1.1, and run m4 the block of release 1.0, which m6 changes only in
+two flops' flavour. Sign-off read every figure of m6 equal to m4's but hold
+at FF. The figures are those of the sign-off command unless marked as the
+final block's own report. Figures marked as estimates rest on the typical-only Liberty of the
 macros.
 
 .. list-table::
@@ -368,8 +370,8 @@ macros.
      - +14.0, +235.8, +318.1 ps
      - m4
    * - hold slack, SS, TT, FF
-     - +22.5, +12.5, +4.2 ps
-     - m4
+     - +22.5, +12.5, +5.8 ps
+     - m6
    * - setup slack in ``shift``, SS
      - +4,387.9 ps
      - m4
@@ -395,9 +397,9 @@ macros.
 Known weaknesses
 ----------------
 
-* Hold at FF is +4.2 ps, under the flow's own target of 5 ps. The margin
-  to the limit is small, so check the block's hold paths at FF in your flat
-  timing of the chip.
+* Hold at FF is +5.8 ps, just over the flow's own target of 5 ps. The
+  margin to the limit is small, so check the block's hold paths at FF in
+  your flat timing of the chip.
 * Clock-pin slew after routing is 57.6 ps at TT against the limit of 60.
 * The hand-off SDC holds the SS arrival at the ports, which makes hold at
   the ports at FF pessimistic on outputs and optimistic on inputs.

@@ -231,6 +231,16 @@ estimate, because their Liberty is typical only (derated by 10%).
      - 0 (sign-off routing and drc)
      - 8,515
      - 53,957 cells
+   * - m7
+     - ``78be037``, build of m6
+     - release 1.1: ``signoff run --release`` PASS, OWN CHECKS PASS, ``make handoff``
+     - +14.0 (sign-off)
+     - 0
+     - +5.8 (FF, sign-off)
+     - 0 (global route, m4)
+     - 0 (sign-off routing and drc)
+     - 8,515
+     - 53,957 cells
 
 Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``c1-c3-clock-tree.rst``, ``r1-route.rst``, ``s1-signoff.rst``,
@@ -238,4 +248,5 @@ Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``f1-macro-stack-gap.rst``, ``m1-make-signoff-clean.rst``,
 ``c4-c5-clock-latency.rst``, ``m2-make-signoff-clean.rst``,
 ``a1-router-stops.rst``, ``m3-make-signoff-clean.rst``,
-``m4-make-signoff-clean.rst``, ``m5-release-1.0.rst``, ``m6-hold-stage.rst``.
+``m4-make-signoff-clean.rst``, ``m5-release-1.0.rst``, ``m6-hold-stage.rst``,
+``m7-release-1.1.rst``.

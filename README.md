@@ -9,63 +9,71 @@ reference count for each of 2,048 shared payloads and frees a payload when
 its last destination releases it. Software reaches the tables and counters
 over AXI4-Lite. The block is one flat level, `efu`, on ASAP7 at 0.85 GHz,
 with 53,957 placed cells and 16 SRAM macros after routing and repair (run
-m4), built from the yield-approved cell list.
+m6), built from the yield-approved cell list.
 
 ![Routed layout of the final block of run m3: SRAM macros with their names, pin bands, logic and routing on M2 to M7](runs/efu_routed.png)
 
 The picture is drawn by `make image-routed` (`flow/scripts/route_image.py`)
 from the final database and GDS of run m3, whose DEF and GDS equal those
-of run m4.
+of run m4. The block of run m6 differs from it only in the flavour of two
+flops and of the fillers beside them, which the picture does not show.
 
-**Status: signed off, release 1.0.** Run m4, `make signoff` from a clean
-checkout at `36bf0ce`, gave `SIGNOFF PASS efu: 28 passed` (lock, frozen,
-antenna, rebuilt, levels and record not applicable) and `OWN CHECKS PASS`,
-and wrote `runs/signoff.csv` (see `runs/m4-make-signoff-clean.rst`).
-Release 1.0 (tag `v1.0`) is that block: run m5 took run m4's database to
-`d422285`, whose design, constraints and flow stages equal those of
-`36bf0ce`, and `make signoff SIGNOFF_ARGS=--release` gave `SIGNOFF PASS
-efu: 30 passed` (frozen, antenna, rebuilt and levels not applicable; lock
-and record compared) and `OWN CHECKS PASS`; `make handoff` then passed its
-abstract and model checks (see `runs/m5-release-1.0.rst`). Two of the
-flow's own targets are missed with every limit met (hold at FF and
-clock-pin slew, below), and stand in `signoff/pending`.
+**Status: signed off, release 1.1.** Release 1.0 (tag `v1.0`) is the block
+of run m4, `make signoff` from a clean checkout at `36bf0ce`, which gave
+`SIGNOFF PASS efu: 28 passed` and `OWN CHECKS PASS` (see
+`runs/m4-make-signoff-clean.rst`). Run m5 judged it with the release bars
+(`SIGNOFF PASS efu: 30 passed`, lock and record compared) and `make
+handoff` passed its checks on it (see `runs/m5-release-1.0.rst`).
+
+Release 1.1 (tag `v1.1`) adds the hold stage, which took hold at FF from
++4.18 to +5.76 ps, over the flow target of 5 ps, by swapping two launching
+flops to RVT with no new wire. Run m6, `make signoff` at `4b55bbe` in the
+build of run m4, ran the stages from the second repair pass's extraction
+on, gave `SIGNOFF PASS efu: 29 passed` and `OWN CHECKS PASS`, and wrote
+`runs/signoff.csv` (see `runs/m6-hold-stage.rst`). Run m7 judged it with
+the release bars (`SIGNOFF PASS efu: 30 passed`) and `make handoff` passed
+its checks (see `runs/m7-release-1.1.rst`). Release 1.1 has not been built
+by `make signoff` from a clean checkout; the stages before the hold stage
+are those of run m4, whose inputs are unchanged. One flow target is missed
+with every limit met (clock-pin slew, below), and stands in
+`signoff/pending`.
 
 ## Targets
 
-Each figure names its run: m4 is `make signoff` from a clean checkout at
-`36bf0ce` (see `runs/m4-make-signoff-clean.rst`), whose sign-off figures
-are those of `runs/signoff.csv`; the release run m5 read the same figures
-from the same database. Its final DEF, GDS and netlist are byte
+Each figure names its run: m6 is the block of release 1.1, whose sign-off
+figures are those of `runs/signoff.csv`, and m4 is `make signoff` from a
+clean checkout at `36bf0ce`, whose stages up to the second repair pass m6
+shares. Sign-off read every figure of m6 equal to m4's but hold at FF. Its final DEF, GDS and netlist are byte
 for byte those of run m3.
 Timing and power near the SRAMs are estimates, because their Liberty is
 typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.176 ns, slack >= 0 | +14.0 ps | sign-off, run m4 |
-| hold at SS, TT and FF | slack >= 0 | +22.5, +12.5, +4.2 ps | sign-off, run m4 |
-| flow targets: setup >= +10 ps, hold >= +5 ps | specification, Margins | setup met, hold missed by 0.8 ps at FF | run m4 |
-| port registers within 5% of the mean clock arrival | 58.8 ps | 39.8 ps at SS | sign-off, run m4 |
-| clock-pin slew | <= 60 ps at TT (flow target 54 ps) | 57.6 ps, over the flow target | sign-off, run m4 |
-| clock insertion delay, `core_clk` at SS | reported | 290.1 to 438.6 ps, mean 329.8, routed | run m4 (own extraction) |
-| slew at every pin | <= 320 ps | 0 pins over, worst 303.4 ps at SS | sign-off, run m4 |
-| router markers | none | 0 after both routes, sign-off's routing and drc passed | run m4 |
-| die area | <= 28,500 um2 | 250.56 x 113.40 um, 28,413.5 um2, 56.2% utilization | sign-off, run m4 |
+| core clock, setup at SS with OCV | 1.176 ns, slack >= 0 | +14.0 ps | sign-off, run m6 |
+| hold at SS, TT and FF | slack >= 0 | +22.5, +12.5, +5.8 ps | sign-off, run m6 |
+| flow targets: setup >= +10 ps, hold >= +5 ps | specification, Margins | both met | run m6 |
+| port registers within 5% of the mean clock arrival | 58.8 ps | 39.8 ps at SS | sign-off, run m6 |
+| clock-pin slew | <= 60 ps at TT (flow target 54 ps) | 57.6 ps, over the flow target | sign-off, run m6 |
+| clock insertion delay, `core_clk` at SS | reported | 290.1 to 438.6 ps, mean 329.8, routed | run m6 (own extraction) |
+| slew at every pin | <= 320 ps | 0 pins over, worst 303.4 ps at SS | sign-off, run m6 |
+| router markers | none | 0 after both routes (run m4), sign-off's routing and drc passed | run m6 |
+| die area | <= 28,500 um2 | 250.56 x 113.40 um, 28,413.5 um2, 56.2% utilization | sign-off, run m6 |
 | unicast latency, pin to pin | <= 11 cycles | 8 | bench `workload`, sign-off |
 | sustained enqueue rate | >= 1.0 per cycle | 1.000 | bench `workload`, sign-off |
 | 32-destination multicast | <= 8 cycles | 8.00 | bench `workload`, sign-off |
 | rate under credit stalls | reported | 0.757 at `STAGE_DEPTH` 12 | bench `credit_stall`, sign-off |
-| coverage and mutants | lines and branches >= 90% | 100%, 100%, mutants 100% | sign-off, run m4 |
-| static IR drop | <= 3% per rail | 2.10% VDD, 2.36% VSS | sign-off, run m4 |
-| power at SS | reported | 108.8 mW, of which macros 98.6 (estimate) | sign-off, run m4 |
-| SLVT share | <= 28% of instances | 8.13% of 53,957 cells | own check, run m4 |
-| approved cell list | no cell off the list | none off the list in the final netlist | own check, run m4 |
-| south pin order | the queue manager's order | as planned, placed and in the abstract | own checks, run m4 |
+| coverage and mutants | lines and branches >= 90% | 100%, 100%, mutants 100% | sign-off, run m6 |
+| static IR drop | <= 3% per rail | 2.10% VDD, 2.36% VSS | sign-off, run m6 |
+| power at SS | reported | 108.8 mW, of which macros 98.6 (estimate) | sign-off, run m6 |
+| SLVT share | <= 28% of instances | 8.13% of 53,957 cells | own check, run m6 |
+| approved cell list | no cell off the list | none off the list in the final netlist | own check, run m6 |
+| south pin order | the queue manager's order | as planned, placed and in the abstract | own checks, run m6 |
 
 The project's own checks (cell list and SLVT share, floorplan at placement
 and after routing, scan flush through all eight chains, four-state reset,
 the abstract and the timing models at SS, TT and FF) passed on the final
-netlist and database of run m4.
+netlist and database of run m6.
 
 ## Layout of the repository
 
@@ -117,7 +125,8 @@ packages. It runs the self-tests of the project's own checks, `signoff run
 signoff/efu.toml --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement, the cell-list and SLVT checks on the synthesized
 netlist, the floorplan check, and `signoff run --early` on the stitched
-database. It took 13 minutes on this machine.
+database. It took 19 minutes on this machine beside other runs, at
+`5c4c113`.
 
 `build/` may be a link to a folder outside the checkout. Every result is
 rebuilt from the committed files.
@@ -129,7 +138,9 @@ detailed route), 11 for the hand-off views, 27 for the sign-off command and
 14 for the own checks. A stage that routes in detail takes the lock
 `/tmp/efu-router.lock` and refuses to start while another route holds it.
 The target exits with the sign-off command's failure while any item is
-open, and fails if any own check fails.
+open, and fails if any own check fails. In run m6, on the build of run m4,
+the extraction of the second repair pass, the hold stage and everything
+after it took 43 minutes.
 
 Skew and insertion delay at the port registers are judged by the command's
 clock check, so the project has no script of its own for them.
@@ -139,9 +150,9 @@ clock check, so the project has no script of its own for them.
 `make handoff` writes the views of the final database under
 `build/handoff` and then runs `make check-abstract` and `make
 check-models`. `make signoff` builds them ahead of the sign-off command.
-The views of release 1.0 are those of run m5, built from the final
-database of run m4; they passed both checks, and the record lists each
-file's checksum. `doc/integration.rst` tells the integrator how to place, clock,
+The views of release 1.1 were built from the final database of run m6
+and passed both checks again in run m7, whose record lists each file's
+checksum; those of release 1.0 are listed in the record of run m5. `doc/integration.rst` tells the integrator how to place, clock,
 reset, power and test the block and how to use these views.
 
 | File | Content |
@@ -156,12 +167,13 @@ reset, power and test the block and how to use these views.
 
 ## Known weaknesses
 
-- Hold at FF is +4.2 ps on the final block of run m4, under the flow target
-  of 5 ps. The first repair pass repairs hold to 8 ps on its estimate, and
-  its route took 3.8 ps of it. Two register paths lie under the target
-  (`make probe-targets`). The second pass repairs only a missed limit,
-  so the target miss stays.
-- Clock-pin slew after routing is 57.6 ps at TT (run m4), within the 60 ps
+- Hold at FF is +5.8 ps (run m6), 0.8 ps over the flow target. The hold
+  stage slows a path only through a slower flavour of a cell on it, so a
+  path whose launching flop and cells are all RVT would stay under the
+  target. It reports such paths, and none was left in run m6.
+- Release 1.1 was built from the build of run m4 from the second repair
+  pass's extraction on, and not by `make signoff` from a clean checkout.
+- Clock-pin slew after routing is 57.6 ps at TT (run m6), within the 60 ps
   limit but over the 54 ps that the tree stage holds on its estimate. No
   stage checks the routed clock wires against the target.
 - The first repair pass lost 25.7 ps of setup between its estimate and its
