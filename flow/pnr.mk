@@ -155,10 +155,12 @@ slew-report:
 # Routed layout picture
 # Flow targets on the final block
 # Lists the register paths under the hold target at FF and the clock pins
-# over the slew target at SS. It builds nothing.
+# over the slew target at SS, and then those clock nets by routing layer.
+# It starts no stage.
 probe-targets:
-	@test -f $(PNR_DIR)/final.odb -a -f $(PNR_DIR)/final.spef || { echo "FAIL: final.odb or final.spef is missing"; exit 1; }
-	$(PNR_OPENROAD) scripts/probe_targets.tcl
+	@test -f $(PNR_DIR)/final.odb -a -f $(PNR_DIR)/final.spef -a -f $(PNR_DIR)/final.def || { echo "FAIL: final.odb, final.spef or final.def is missing"; exit 1; }
+	bash -o pipefail -c '$(PNR_OPENROAD) scripts/probe_targets.tcl | tee $(PNR_DIR)/reports/probe_targets.txt'
+	set -f; python3 scripts/clock_net_layers.py $(PNR_DIR)/final.def $$(sed -n 's/^clock_net_over \([^ ]*\) .*/\1/p' $(PNR_DIR)/reports/probe_targets.txt)
 
 image-routed: $(PNR_DIR)/efu.gds $(PNR_DIR)/final.def scripts/pin_plan.tcl flow/scripts/route_image.py
 	klayout -zz -r flow/scripts/route_image.py

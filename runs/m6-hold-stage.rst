@@ -86,3 +86,28 @@ Sign-off and own checks::
 Not run: ``make signoff`` from a clean checkout at ``4b55bbe``. The
 stages before the hold stage are those of run m4, whose inputs did not
 change. The clock-pin slew target is still missed.
+
+Clock-pin slew probe
+--------------------
+
+``make probe-targets`` now also lists the clock nets over the slew target
+with their driver and loads, and their wire by routing layer in the final
+DEF (``scripts/clock_net_layers.py``). On the final block of run m6::
+
+    clock_net_over clknet_3_5__leaf_u_lane1.steer_clk pins_over 19 loads 24 driver BUFx12_ASAP7_75t_SL output slew 35.6 ps
+    clock_net_over clknet_3_0_0_u_lane1.g_stage[10].entry_clk pins_over 11 loads 17 driver BUFx12_ASAP7_75t_SL output slew 32.0 ps
+    clock nets: 1491, median 20.7 um, 90th percentile 65.4 um
+    clock wire by layer: M2 20% M3 32% M4 26% M5 15% M6 5% M7 1%
+    clock_net_wire clknet_3_5__leaf_u_lane1.steer_clk 89.9 um, M2 and M3 79%: M2 25.7 M3 45.6 M4 18.6
+    clock_net_wire clknet_3_0_0_u_lane1.g_stage[10].entry_clk 90.2 um, M2 and M3 70%: M2 16.5 M3 46.5 M4 26.9 M5 0.2
+    clock_net_wire clknet_2_3_0_u_expand.g_row[0].row_clk 160.0 um, M2 and M3 13%: M2 3.9 M3 16.9 M4 34.8 M5 104.2 M6 0.1
+
+Every driver leaves its net at 27 to 41 ps, so the slew grows along the
+wire. Seven of the eight nets are 56 to 90 um long, against a median clock
+net of 20.7 um, and carry 70 to 93% of their wire on M2 and M3. Over every
+clock net, 52% of the wire lies on M2 and M3, although the routes give
+clock nets M4 to M7. The tree stage estimates clock wire with M5's
+resistance, so it underrates long leaf nets that end on the lower layers.
+Why the router takes clock wire onto M2 and M3 was not read. A fix would
+change the tree's estimate or its leaf clusters and needs a new route; it
+was not tried.

@@ -35,6 +35,11 @@ foreach pin $clock_pins {
   }
 }
 puts "clock pins over $slew_target ps of slew at SS: $over of [llength $clock_pins]"
-dict for {net count} $nets {
-  puts "clock_net_over $net pins_over $count"
+dict for {name count} $nets {
+  set net [get_nets $name]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  set cell [get_cells -of_objects $driver]
+  set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+  puts [format "clock_net_over %s pins_over %d loads %d driver %s output slew %.1f ps" \
+    $name $count $loads [get_property $cell ref_name] [get_property $driver slew_max]]
 }

@@ -109,7 +109,7 @@ sign-off. `make model` also needs rumur (Debian package `rumur`).
 | `make cts`, `make route` | the clock tree and routing stages |
 | `make eco` | repair on the routed database in two passes, each on the extraction of the route before it: port buffers, the end of each scan chain, slew, setup and hold, with only the changed nets routed again |
 | `make hold` | the hold stage: register paths under the hold target at FF slowed by swapping a cell to a slower flavour of the same drawing, with no route |
-| `make probe-targets` | the register paths under the hold target at FF and the clock pins over the slew target at SS on the final block |
+| `make probe-targets` | the register paths under the hold target at FF, and the clock pins over the slew target at SS with their nets' wire by layer, on the final block |
 | `make slew-report` | the pins near the slew limit of a routed and extracted stage (`PNR_REPORT_STAGE`) by driver, fanout, route and macros |
 | `make final`, `make gds` | fill, the final views and the GDS |
 | `make handoff` | the abstract LEF, Liberty models at SS, TT and FF, netlist, a SPEF for each corner, stand-alone SDC of both modes and the cell list under `build/handoff` |
@@ -174,8 +174,11 @@ reset, power and test the block and how to use these views.
 - Release 1.1 was built from the build of run m4 from the second repair
   pass's extraction on, and not by `make signoff` from a clean checkout.
 - Clock-pin slew after routing is 57.6 ps at TT (run m6), within the 60 ps
-  limit but over the 54 ps that the tree stage holds on its estimate. No
-  stage checks the routed clock wires against the target.
+  limit but over the 54 ps that the tree stage holds on its estimate. The
+  50 pins over the target lie on eight leaf nets, and seven of them are 56
+  to 90 um long with most of their wire on M2 and M3, while the tree
+  estimates clock wire with M5's resistance (`make probe-targets`, run m6).
+  No stage checks the routed clock wires against the target.
 - The first repair pass lost 25.7 ps of setup between its estimate and its
   route (run m3), and the second pass recovered it by swapping 15 cells to
   SLVT. A larger loss would need a second repair route of about 90 minutes.
