@@ -108,6 +108,11 @@ net of 20.7 um, and carry 70 to 93% of their wire on M2 and M3. Over every
 clock net, 52% of the wire lies on M2 and M3, although the routes give
 clock nets M4 to M7. The tree stage estimates clock wire with M5's
 resistance, so it underrates long leaf nets that end on the lower layers.
-Why the router takes clock wire onto M2 and M3 was not read. A fix would
-change the tree's estimate or its leaf clusters and needs a new route; it
-was not tried.
+The global route's guides of ``clknet_3_5__leaf_u_lane1.steer_clk``
+(read from ``7_route.odb``) are 43 on M2, 30 on M3, 24 on M1 and 5 on M4.
+This agrees with the global router's rule that the clock layer range
+holds only for clock nets that drive no register (OpenROAD pull request
+1001, "grt: layer restrictions"), so leaf nets take the signal range of M2
+to M7. A fix would estimate the leaf nets on the layers that they get, or
+widen them by a non-default rule, and needs a new tree and route. It was
+not tried.

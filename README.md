@@ -178,6 +178,8 @@ reset, power and test the block and how to use these views.
   50 pins over the target lie on eight leaf nets, and seven of them are 56
   to 90 um long with most of their wire on M2 and M3, while the tree
   estimates clock wire with M5's resistance (`make probe-targets`, run m6).
+  The global router holds only the clock nets that drive no register to
+  M4 to M7, so leaf nets take the signal layers.
   No stage checks the routed clock wires against the target.
 - The first repair pass lost 25.7 ps of setup between its estimate and its
   route (run m3), and the second pass recovered it by swapping 15 cells to
