@@ -43,8 +43,7 @@ with every limit met (clock-pin slew, below), and stands in
 Each figure names its run: m6 is the block of release 1.1, whose sign-off
 figures are those of `runs/signoff.csv`, and m4 is `make signoff` from a
 clean checkout at `36bf0ce`, whose stages up to the second repair pass m6
-shares. Sign-off read every figure of m6 equal to m4's but hold at FF. Its final DEF, GDS and netlist are byte
-for byte those of run m3.
+shares. Sign-off read every figure of m6 equal to m4's but hold at FF.
 Timing and power near the SRAMs are estimates, because their Liberty is
 typical only.
 
