@@ -18,14 +18,14 @@ from the final database and GDS of run m3, whose DEF and GDS equal those
 of run m4. The block of run m6 differs from it only in the flavour of two
 flops and of the fillers beside them, which the picture does not show.
 
-**Status: signed off, release 1.1.** Release 1.0 (tag `v1.0`) is the block
-of run m4, `make signoff` from a clean checkout at `36bf0ce`, which gave
+**Status: signed off, release 1.1.** Release 1.0 (tag `v1.0`, commit
+`5c4c113`) is the block of run m4, `make signoff` from a clean checkout at `36bf0ce`, which gave
 `SIGNOFF PASS efu: 28 passed` and `OWN CHECKS PASS` (see
 `runs/m4-make-signoff-clean.rst`). Run m5 judged it with the release bars
 (`SIGNOFF PASS efu: 30 passed`, lock and record compared) and `make
 handoff` passed its checks on it (see `runs/m5-release-1.0.rst`).
 
-Release 1.1 (tag `v1.1`) adds the hold stage, which took hold at FF from
+Release 1.1 (tag `v1.1`, commit `b881e21`) adds the hold stage, which took hold at FF from
 +4.18 to +5.76 ps, over the flow target of 5 ps, by swapping two launching
 flops to RVT with no new wire. Run m6, `make signoff` at `4b55bbe` in the
 build of run m4, ran the stages from the second repair pass's extraction
