@@ -60,7 +60,7 @@
       "+test=reset_core +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_core +seed=2 +verilator+rand+reset+1",
       "+test=reset_axi +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_joint +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
+      "+test=reset_joint +seed=4 +verilator+rand+reset+2 +verilator+seed+4", "+test=multicast_rate"
     ]
   },
   "spec": "doc/specification.rst",

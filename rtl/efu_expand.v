@@ -52,16 +52,9 @@ module efu_expand (
 
     // split the enqueue word
     wire [1:0]   deq_kind = deq_data[255:254];
-    wire [1:0]   deq_count = deq_data[253:252];
     wire [8:0]   deq_group = deq_data[251:243];
-    wire [10:0]  deq_payload = deq_data[242:232];
-    wire [31:0]  deq_header = deq_data[255:224];
     wire         is_multicast = deq_kind == 2'd2;
     wire         is_reserved = deq_kind == 2'd3;
-
-    // A unicast decodes as a vector of one slot.
-    wire [1:0]   slot_last = deq_kind[0] ? deq_count : 2'd0;
-    wire [3:0]   slot_used = {&slot_last, slot_last[1], |slot_last, 1'b1};
 
     // grant the table slot
     reg          tbl_grant;
@@ -89,20 +82,6 @@ module efu_expand (
     reg  [23:0]  set_entry;
     wire         set_pop = set_valid & set_ready;
 
-    // park a multicast for its walk
-    reg          mc_valid;
-    reg          mc_fetch;
-    reg          mc_set_pushed;
-    reg          mc_group_valid;
-    reg  [8:0]   mc_head;
-    reg  [12:0]  mc_fanout;
-    reg  [31:0]  mc_header;
-    reg  [44:0]  mc_data;
-    reg  [10:0]  mc_payload;
-    wire         mc_empty = mc_fanout == 13'd0;
-    wire         mc_push = mc_valid & ~mc_fetch & ~mc_set_pushed;
-    wire         mc_dispose = mc_push & mc_empty;
-
     // follow the list rows
     reg          walk_active;
     reg          list_inflight;
@@ -114,6 +93,7 @@ module efu_expand (
     reg  [44:0]  walk_data;
     reg  [10:0]  walk_payload;
     reg  [12:0]  walk_fanout;
+    reg          walk_group_valid;
     reg          corr_pending;
     reg          list_sel;
     wire [127:0] list_read0;
@@ -125,23 +105,65 @@ module efu_expand (
     wire         walk_final = walk_tail | list_last;
     wire         walk_short = list_inflight & list_last & ~walk_tail;
 
-    // Start a walk only after its count set has left the queue. No lane may
-    // pick a walked entry ahead of the set.
-    wire         walk_start = mc_valid & mc_set_pushed & ~set_full & ~walk_active & free_one & ~tbl_grant & ~corr_pending;
+    // queue taken words in order
+    // A word writes its row and pushes its count set in the cycle after it
+    // leaves the queue. A multicast starts its walk as it leaves, so its
+    // first row comes at the same point. A decode skips the queue when
+    // nothing older still waits for a row or a count set.
+    localparam   HELD = 3;
+
+    wire [256*HELD-1:0] held_word;
+    wire [HELD-1:0] held_ready;
+    wire [HELD-1:0] held_group_valid;
+    wire [HELD-1:0] held_empty;
+    wire [9*HELD-1:0] held_head;
+    wire [13*HELD-1:0] held_fanout;
+    reg  [1:0]   head_ptr;
+    reg  [1:0]   tail_ptr;
+    reg  [2:0]   held_count;
+    reg          fetch;
+    reg  [1:0]   fetch_ptr;
+    reg          leave_q;
+    reg  [1:0]   leave_ptr;
+    reg          leave_multicast;
+
+    wire         queue_empty = held_count == 3'd0;
+    wire         queue_full = held_count == HELD;
+    wire [255:0] head_word = held_word[256 * head_ptr +: 256];
+    wire [8:0]   head_row_address = held_head[9 * head_ptr +: 9];
+    wire [12:0]  head_fanout = held_fanout[13 * head_ptr +: 13];
+    wire         head_multicast = head_word[255:254] == 2'd2;
+    wire         head_reserved = head_word[255:254] == 2'd3;
+    wire         head_empty = held_empty[head_ptr];
+
+    // leave the queue
+    // A word leaves only when no walk row is due in the next cycle, so the
+    // row and count-set ports then serve it alone. A walk that ends short of
+    // its count holds the next multicast until the correction is out.
+    wire         walk_free = ~walk_active | (list_inflight & walk_tail);
+    wire         row_now = list_inflight | (leave_q & ~leave_multicast);
+    wire         row_room = row_now ? free_two : free_one;
+    wire         head_row = head_multicast ? ~head_empty : ~head_reserved;
+    wire         head_go = head_multicast ? held_ready[head_ptr] & ~tbl_grant & ~corr_pending : 1'b1;
+    wire         leave = ~queue_empty & walk_free & head_go & (row_room | ~head_row);
+    wire         leave_walk = leave & head_multicast;
+
+    // Start a walk in the cycle its word leaves. Its first row carries the
+    // count set, so no lane picks a walked entry ahead of it.
+    wire         walk_start = leave_walk & ~head_empty;
     wire         walk_continue = list_inflight & ~walk_final & free_two & ~tbl_grant;
     wire         walk_stall = list_inflight & ~walk_final & ~walk_continue;
     wire         walk_resume = walk_wait & free_one & ~tbl_grant;
-    wire         mc_leave = walk_start | mc_dispose;
 
     // accept from the FIFO
-    wire         decode_ready = ~mc_valid & ~walk_active & (is_reserved | free_one);
-    wire         multicast_ready = ~tbl_grant & (~mc_valid | mc_leave);
     wire         deq_take = deq_valid & deq_ready;
-    wire         mc_take = deq_take & is_multicast;
-    wire         decode_take = deq_take & ~is_multicast;
-    wire         decode_row = decode_take & ~is_reserved;
+    wire         multicast_take = deq_take & is_multicast;
+    wire         expansion_clear = queue_empty & ~walk_active & ~leave_q;
+    wire         bypass = deq_take & ~is_multicast & expansion_clear & (is_reserved | free_one);
+    wire         hold_take = deq_take & ~bypass;
+    wire         bypass_row = bypass & ~is_reserved;
 
-    assign deq_ready = is_multicast ? multicast_ready : decode_ready;
+    assign deq_ready = ~queue_full & (~is_multicast | ~tbl_grant);
 
     // read and clear the directory
     reg          dir_sel;
@@ -151,7 +173,7 @@ module efu_expand (
     wire         sweep_clear = sweep_active & ~rst & sweep_dir;
     wire         dir_tbl = tbl_grant & ~tbl_list;
     wire [8:0]   dir_target = tbl_grant ? tbl_index : deq_group;
-    wire         dir_read = dir_tbl | mc_take;
+    wire         dir_read = dir_tbl | multicast_take;
     wire [7:0]   dir_address = sweep_active ? sweep_row : dir_target[7:0];
     wire         dir_write = sweep_clear | (dir_tbl & tbl_write);
     wire [31:0]  dir_wdata = tbl_wdata[31:0] & {32{~sweep_active}};
@@ -183,8 +205,8 @@ module efu_expand (
     // address the list macros
     // Take the next row's address straight from the macro outputs. Every
     // other source is chosen from flops ahead of that last multiplexer.
-    wire [8:0]   list_other = tbl_grant ? tbl_index : (walk_wait ? walk_address : mc_head);
-    wire [8:0]   list_target = (list_inflight & ~tbl_grant) ? list_next : list_other;
+    wire [8:0]   list_other = tbl_grant ? tbl_index : (walk_wait ? walk_address : head_row_address);
+    wire [8:0]   list_target = (list_inflight & ~walk_tail & ~tbl_grant) ? list_next : list_other;
     wire         list_tbl = tbl_grant & tbl_list;
     wire         list_access = walk_start | walk_continue | walk_resume | list_tbl;
     wire         list_write = list_tbl & tbl_write;
@@ -217,57 +239,93 @@ module efu_expand (
     assign tbl_ack = tbl_done;
     assign tbl_rdata = {list_data[127:32], tbl_list ? list_data[31:0] : dir_data};
 
-    // track the parked multicast
+    // track the queue
     always @(posedge clk) begin
         if (rst) begin
-            mc_valid <= 1'b0;
-            mc_fetch <= 1'b0;
+            head_ptr <= 2'd0;
+            tail_ptr <= 2'd0;
+            held_count <= 3'd0;
+            fetch <= 1'b0;
+            leave_q <= 1'b0;
         end else begin
-            mc_valid <= mc_take | (mc_valid & ~mc_leave);
-            mc_fetch <= mc_take;
+            if (leave) begin
+                head_ptr <= head_ptr == HELD - 1 ? 2'd0 : head_ptr + 2'd1;
+            end
+            if (hold_take) begin
+                tail_ptr <= tail_ptr == HELD - 1 ? 2'd0 : tail_ptr + 2'd1;
+            end
+            held_count <= held_count + {2'd0, hold_take} - {2'd0, leave};
+            fetch <= multicast_take;
+            leave_q <= leave;
         end
     end
 
     always @(posedge clk) begin
-        if (mc_take) begin
-            mc_set_pushed <= 1'b0;
-        end else if (mc_push) begin
-            mc_set_pushed <= 1'b1;
+        if (multicast_take) begin
+            fetch_ptr <= tail_ptr;
+        end
+        if (leave) begin
+            leave_ptr <= head_ptr;
+            leave_multicast <= head_multicast;
         end
     end
 
-    // keep the enqueue fields
-    wire         mc_word_clk;
+    generate
+        for (entry = 0; entry < HELD; entry = entry + 1) begin : g_held
+            wire        held_clk;
+            wire        held_dir_clk;
+            reg  [255:0] word_q;
+            reg         ready_q;
+            reg         group_valid_q;
+            reg         empty_q;
+            reg  [8:0]  head_q;
+            reg  [12:0] fanout_q;
 
-    efu_clock_gate u_mc_word_gate (
-        .clk         (clk),
-        .enable      (mc_take),
-        .test_enable (scan_en),
-        .gated_clk   (mc_word_clk)
-    );
+            efu_clock_gate u_word_gate (
+                .clk         (clk),
+                .enable      (hold_take & (tail_ptr == entry)),
+                .test_enable (scan_en),
+                .gated_clk   (held_clk)
+            );
 
-    always @(posedge mc_word_clk) begin
-        mc_header <= deq_header;
-        mc_data <= deq_data[44:0];
-        mc_payload <= deq_payload;
-    end
+            always @(posedge held_clk) begin
+                word_q <= deq_data;
+            end
 
-    // capture the directory entry
-    wire         mc_dir_clk;
+            // capture the directory entry
+            // An invalid group is loaded with count 0 and so walks nothing.
+            efu_clock_gate u_dir_gate (
+                .clk         (clk),
+                .enable      (fetch & (fetch_ptr == entry)),
+                .test_enable (scan_en),
+                .gated_clk   (held_dir_clk)
+            );
 
-    efu_clock_gate u_mc_dir_gate (
-        .clk         (clk),
-        .enable      (mc_fetch),
-        .test_enable (scan_en),
-        .gated_clk   (mc_dir_clk)
-    );
+            always @(posedge held_dir_clk) begin
+                group_valid_q <= dir_data[31];
+                head_q <= dir_data[24:16];
+                fanout_q <= dir_data[12:0] & {13{dir_data[31]}};
+                empty_q <= ~dir_data[31] | (dir_data[12:0] == 13'd0);
+            end
 
-    // An invalid group is loaded with count 0 and so walks nothing.
-    always @(posedge mc_dir_clk) begin
-        mc_group_valid <= dir_data[31];
-        mc_head <= dir_data[24:16];
-        mc_fanout <= dir_data[12:0] & {13{dir_data[31]}};
-    end
+            always @(posedge clk) begin
+                if (rst) begin
+                    ready_q <= 1'b0;
+                end else if (hold_take & (tail_ptr == entry)) begin
+                    ready_q <= 1'b0;
+                end else if (fetch & (fetch_ptr == entry)) begin
+                    ready_q <= 1'b1;
+                end
+            end
+
+            assign held_word[256 * entry +: 256] = word_q;
+            assign held_ready[entry] = ready_q;
+            assign held_group_valid[entry] = group_valid_q;
+            assign held_empty[entry] = empty_q;
+            assign held_head[9 * entry +: 9] = head_q;
+            assign held_fanout[13 * entry +: 13] = fanout_q;
+        end
+    endgenerate
 
     // step the walk
     always @(posedge clk) begin
@@ -294,7 +352,7 @@ module efu_expand (
     // walk it holds the shortfall, which the correction then carries.
     always @(posedge clk) begin
         if (walk_start) begin
-            walk_remaining <= mc_fanout;
+            walk_remaining <= head_fanout;
             walk_number <= 9'd0;
         end else if (list_inflight) begin
             walk_remaining <= walk_remaining - 13'd8;
@@ -306,16 +364,17 @@ module efu_expand (
 
     efu_clock_gate u_walk_gate (
         .clk         (clk),
-        .enable      (walk_start),
+        .enable      (leave_walk),
         .test_enable (scan_en),
         .gated_clk   (walk_clk)
     );
 
     always @(posedge walk_clk) begin
-        walk_header <= mc_header;
-        walk_data <= mc_data;
-        walk_payload <= mc_payload;
-        walk_fanout <= mc_fanout;
+        walk_header <= head_word[255:224];
+        walk_data <= head_word[44:0];
+        walk_payload <= head_word[242:232];
+        walk_fanout <= head_fanout;
+        walk_group_valid <= held_group_valid[head_ptr];
     end
 
     // correct a short walk
@@ -323,12 +382,27 @@ module efu_expand (
     assign corr_id = walk_payload;
     assign corr_amount = walk_remaining;
 
+    // decode a unicast or vector
+    // A queued word decodes in the cycle after it leaves, a bypassing word
+    // in the cycle it is taken. A unicast decodes as a vector of one slot.
+    wire         queued_decode = leave_q & ~leave_multicast;
+    wire         walk_set = leave_q & leave_multicast;
+    wire [255:0] decode_word = leave_q ? held_word[256 * leave_ptr +: 256] : deq_data;
+    wire [1:0]   decode_kind = decode_word[255:254];
+    wire         decode_reserved = decode_kind == 2'd3;
+    wire [10:0]  decode_payload = decode_word[242:232];
+    wire [1:0]   slot_last = decode_kind[0] ? decode_word[253:252] : 2'd0;
+    wire [3:0]   slot_used = {&slot_last, slot_last[1], |slot_last, 1'b1};
+    wire         decode_row = bypass_row | (queued_decode & ~decode_reserved);
+
     // register the count set
     // Push without a room check. Sets arrive only after the sweep, when
-    // set_ready stays high, so the entry is free or popped in every push cycle.
-    wire         set_push = decode_take | mc_push;
-    wire [12:0]  decode_value = is_reserved ? 13'd0 : {11'd0, slot_last} + 13'd1;
-    wire [23:0]  set_new = mc_valid ? {mc_payload, mc_fanout} : {deq_payload, decode_value};
+    // set_ready stays high, so the entry is free or popped in every push
+    // cycle. Each leaving word pushes one cycle after it leaves, and a
+    // bypass only when nothing left in the cycle before.
+    wire         set_push = bypass | leave_q;
+    wire [12:0]  decode_value = decode_reserved ? 13'd0 : {11'd0, slot_last} + 13'd1;
+    wire [23:0]  set_new = walk_set ? {walk_payload, walk_fanout} : {decode_payload, decode_value};
     wire         set_clk;
 
     efu_clock_gate u_set_gate (
@@ -372,8 +446,8 @@ module efu_expand (
             invalid_q <= 1'b0;
             short_q <= 1'b0;
         end else begin
-            drop_q <= decode_take & is_reserved;
-            invalid_q <= mc_push & ~mc_group_valid;
+            drop_q <= (bypass & is_reserved) | (queued_decode & decode_reserved);
+            invalid_q <= walk_set & ~walk_group_valid;
             short_q <= walk_short;
         end
     end
@@ -384,11 +458,12 @@ module efu_expand (
 
     // build a row from a decode or a list row
     wire         row_write = decode_row | list_inflight;
+    wire [31:0]  decode_header = decode_word[255:224];
     wire [7:0]   walk_mask;
     wire [71:0]  new_qid;
     wire [31:0]  new_pending;
-    wire [31:0]  new_header = list_inflight ? walk_header : deq_header;
-    wire [179:0] new_data = {deq_data[212:168], deq_data[156:112], deq_data[100:56], list_inflight ? walk_data : deq_data[44:0]};
+    wire [31:0]  new_header = list_inflight ? walk_header : decode_header;
+    wire [179:0] new_data = {decode_word[212:168], decode_word[156:112], decode_word[100:56], list_inflight ? walk_data : decode_word[44:0]};
     wire [12:0]  new_fanout = list_inflight ? walk_fanout : decode_value;
     wire [8:0]   new_number = walk_number & {9{list_inflight}};
     wire         new_final = ~list_inflight | walk_final;
@@ -402,7 +477,7 @@ module efu_expand (
             assign walk_mask[entry] = ~walk_tail | (walk_remaining[3:0] > entry);
 
             if (entry < 4) begin : g_slot
-                wire [10:0] slot_qid = deq_data[56 * entry + 55:56 * entry + 45];
+                wire [10:0] slot_qid = decode_word[56 * entry + 55:56 * entry + 45];
                 wire [10:0] qid = list_inflight ? walk_qid : slot_qid;
                 wire        used = list_inflight ? walk_mask[entry] : slot_used[entry];
 
@@ -497,11 +572,11 @@ module efu_expand (
                 end
             end
 
-            // Hold a decoded row until its count set is taken. The set pushed
-            // with the row is the only one that the queue can hold.
+            // Hold a row written with its count set until the set is taken.
+            // That set is the only one that the register can hold.
             always @(posedge clk) begin
                 if (row_load) begin
-                    hold_q <= ~list_inflight;
+                    hold_q <= set_push;
                 end else if (set_pop) begin
                     hold_q <= 1'b0;
                 end
@@ -583,6 +658,6 @@ module efu_expand (
         end
     endgenerate
 
-    assign idle = ingress_idle & ~mc_valid & ~walk_active & ~|row_busy;
+    assign idle = ingress_idle & queue_empty & ~leave_q & ~walk_active & ~|row_busy;
 
 endmodule

@@ -1353,6 +1353,113 @@ module efu_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // multicast enqueue rates
+
+  // enqueues accepted per cycle over a window, once the block is in steady state
+  task automatic measure_steady_rate(string what, int window, output real rate);
+    longint accepted_before;
+    gen_remaining = -1;
+    wait_cycles(300);
+    accepted_before = accepted_total;
+    wait_cycles(window);
+    rate = real'(accepted_total - accepted_before) / real'(window);
+    gen_remaining = 0;
+    $display("[%0d] %s: %0.3f enqueues per cycle", cycle, what, rate);
+    quiesce(what);
+  endtask
+
+  // queues spread evenly over the lanes
+  function automatic void spread_queues(int count, ref bit [10:0] queues [$]);
+    queues.delete();
+    for (int i = 0; i < count; i++) begin
+      queues.push_back(efu_words::queue_on_lane(i % 4));
+    end
+  endfunction
+
+  task automatic run_multicast_rate();
+    bit [10:0]      queues [$];
+    bit [7:0][10:0] entry;
+    int             sizes [4] = '{2, 4, 8, 16};
+    int             row;
+    real            rate;
+    real            bound;
+    longint         edge_of [4];
+
+    // group 63: one queue on lane 0, in a head row marked last
+    for (int e = 0; e < 8; e++) entry[e] = 11'($urandom);
+    entry[0] = efu_words::queue_on_lane(0);
+    write_row(0, entry, 9'($urandom), 1);
+    write_directory(63, 1, 0, 1);
+
+    // groups 64 to 67: 2, 4, 8 and 16 queues over all lanes
+    row = 1;
+    for (int i = 0; i < 4; i++) begin
+      spread_queues(sizes[i], queues);
+      write_group(64 + i, row, queues);
+      row += (sizes[i] + 7) / 8;
+    end
+
+    // group 68 invalid, group 69 valid with count 0
+    write_directory(68, 0, 0, 1);
+    write_directory(69, 1, 0, 0);
+
+    // back-to-back one-queue multicasts at an idle block
+    traffic_defaults();
+    rel_delay_max = 1;
+    for (int i = 0; i < 4; i++) begin
+      send(efu_words::multicast_word(63, payload_now()), 500 + i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_done(500 + i, "one-queue multicasts");
+      edge_of[i] = done_at(500 + i);
+    end
+    for (int i = 1; i < 4; i++) begin
+      if (edge_of[i] - edge_of[i - 1] != 1) begin
+        fail($sformatf("one-queue multicasts %0d and %0d left lane 0 %0d cycles apart, expected 1",
+                       i - 1, i, edge_of[i] - edge_of[i - 1]));
+      end
+    end
+    quiesce("one-queue multicasts");
+
+    // back-to-back multicasts to one group, credits and releases at once
+    for (int i = 0; i < 7; i++) begin
+      bit [8:0] group;
+      string    what;
+      traffic_defaults();
+      rel_delay_max = 1;
+      gen_unicast = 0;
+      gen_multicast = 1;
+      case (i)
+        0: begin group = 63; what = "one-queue multicasts"; bound = 1.0; end
+        1: begin group = 64; what = "two-queue multicasts"; bound = 1.0; end
+        2: begin group = 65; what = "four-queue multicasts"; bound = 0.5; end
+        3: begin group = 66; what = "eight-queue multicasts"; bound = 0.0; end
+        4: begin group = 67; what = "sixteen-queue multicasts"; bound = 0.0; end
+        5: begin group = 68; what = "multicasts to an invalid group"; bound = 1.0; end
+        default: begin group = 69; what = "multicasts to a group of count 0"; bound = 1.0; end
+      endcase
+      gen_groups = '{group};
+      measure_steady_rate(what, 1000, rate);
+      if (rate < bound) begin
+        fail($sformatf("%s taken at %0.3f per cycle, expected at least %0.3f", what, rate, bound));
+      end
+    end
+
+    // one-queue multicasts mixed with unicasts
+    traffic_defaults();
+    rel_delay_max = 1;
+    gen_unicast = 1;
+    gen_multicast = 1;
+    gen_groups = '{63};
+    measure_steady_rate("one-queue multicasts among unicasts", 1000, rate);
+    $display("FIGURE multicast_mix_rate %0.3f", rate);
+    if (rate < 1.0) begin
+      fail($sformatf("one-queue multicasts among unicasts taken at %0.3f per cycle, expected 1", rate));
+    end
+    check_counters("multicast_rate");
+  endtask
+
+  // ------------------------------------------------------------------
   // credit-stall pattern
 
   task automatic run_credit_stall();
@@ -2593,6 +2700,12 @@ module efu_tb;
   end
 
   initial begin
+    wait (run_id == 10);
+    run_multicast_rate();
+    run_done = 1;
+  end
+
+  initial begin
     // quiet inputs and held resets from time zero
     core_rst_n = 0;
     axi_rst_n = 0;
@@ -2698,6 +2811,7 @@ module efu_tb;
       "reset_core":   run_id = 7;
       "reset_axi":    run_id = 8;
       "reset_joint":  run_id = 9;
+      "multicast_rate": run_id = 10;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         run_done = 1;
