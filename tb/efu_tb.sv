@@ -9,6 +9,7 @@ module efu_tb;
   localparam int LATENCY_BOUND      = 11;
   localparam int UNICAST_LATENCY    = 8;
   localparam int RELEASE_FREE_BOUND = 6;
+  localparam int FANOUT0_FREE_BOUND = 11;
   localparam int STAGE_DEPTH        = 12;
   localparam int WINDOW_ROWS        = 8;
   localparam int SWEEP_SLACK        = 12;
@@ -1376,6 +1377,33 @@ module efu_tb;
     end
   endfunction
 
+  // A fan-out-0 multicast takes no window row, so a unicast behind it has the
+  // same latency beside a window with one row free as at an idle block.
+  task automatic check_fanout0_row(int held_words);
+    int latency [2];
+    for (int round = 0; round < 2; round++) begin
+      traffic_defaults();
+      if (round == 1) begin
+        lane_hold = 4'b0001;
+        for (int i = 0; i < held_words; i++) begin
+          send(efu_words::unicast_word(efu_words::queue_on_lane(0), payload_now()));
+        end
+        wait_cycles(200);
+      end
+      send(efu_words::multicast_word(69, payload_now()));
+      send(efu_words::unicast_word(efu_words::queue_on_lane(1), payload_now()), 530 + round);
+      wait_done(530 + round, "unicast behind fan-out 0");
+      latency[round] = done_at(530 + round) - label_edge[530 + round];
+      quiesce("unicast behind fan-out 0");
+    end
+    $display("[%0d] unicast behind fan-out 0: %0d cycles at an idle block, %0d beside a window with one row free",
+             cycle, latency[0], latency[1]);
+    if (latency[1] != latency[0]) begin
+      fail($sformatf("unicast behind fan-out 0 took %0d cycles beside a window with one row free, %0d at an idle block",
+                     latency[1], latency[0]));
+    end
+  endtask
+
   task automatic run_multicast_rate();
     bit [10:0]      queues [$];
     bit [7:0][10:0] entry;
@@ -1402,6 +1430,32 @@ module efu_tb;
     // group 68 invalid, group 69 valid with count 0
     write_directory(68, 0, 0, 1);
     write_directory(69, 1, 0, 0);
+
+    // fan-out 0 at an idle block
+    traffic_defaults();
+    for (int i = 0; i < 3; i++) begin
+      bit [10:0]  payload;
+      bit [255:0] word;
+      longint     latency;
+      string      what;
+      payload = payload_now();
+      case (i)
+        0: begin word = efu_words::group_word(KIND_RESERVED, 9'($urandom), payload, 8'($urandom)); what = "reserved kind"; end
+        1: begin word = efu_words::multicast_word(68, payload); what = "invalid group"; end
+        default: begin word = efu_words::multicast_word(69, payload); what = "count 0"; end
+      endcase
+      send(word, 520 + i);
+      wait_cycles(40);
+      latency = free_edge[payload] - label_edge[520 + i];
+      $display("[%0d] fan-out 0 (%s) freed its payload %0d cycles after the enqueue", cycle, what, latency);
+      if (latency <= 0 || latency > FANOUT0_FREE_BOUND) begin
+        fail($sformatf("fan-out 0 freed its payload %0d cycles after the enqueue, bound %0d", latency, FANOUT0_FREE_BOUND));
+      end
+    end
+    quiesce("fan-out 0");
+
+    // lane 0 held: its credits out, its staging full and all window rows but one
+    check_fanout0_row(INITIAL_CREDIT + STAGE_DEPTH + WINDOW_ROWS - 1);
 
     // back-to-back one-queue multicasts at an idle block
     traffic_defaults();
