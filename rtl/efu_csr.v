@@ -205,24 +205,31 @@ module efu_csr (
     reg       table_request;
     reg [3:0] sequence_request;
     reg       count_request;
+    reg       dropped;
 
     wire       busy      = table_request | (|sequence_request) | count_request;
-    wire       start     = req & ~acknowledge & ~busy;
+    wire       start     = req & ~acknowledge & ~busy & ~axi_in_reset;
     wire       unit_done = tbl_ack | (|seq_ack) | cnt_ack;
-    wire       complete  = start & local_access | unit_done;
+    wire       drop      = dropped | axi_in_reset;
+    wire       complete  = start & local_access | unit_done & ~drop;
     wire [3:0] lane      = 4'b0001 << req_addr[3:2];
 
+    // A unit request that the AXI reset dropped runs to its end without an
+    // acknowledge. A COUNT read can wait on its bank past the reset, and the
+    // access after the reset would take its acknowledge and data as its own.
     always @(posedge clk) begin
         if (rst) begin
             acknowledge      <= 1'b0;
             table_request    <= 1'b0;
             sequence_request <= 4'd0;
             count_request    <= 1'b0;
+            dropped          <= 1'b0;
         end else begin
             acknowledge      <= acknowledge ? req : complete;
             table_request    <= table_request & ~tbl_ack | start & table_access;
             sequence_request <= sequence_request & ~seq_ack | {4{start & sequence_access}} & lane;
             count_request    <= count_request & ~cnt_ack | start & count_access;
+            dropped          <= drop & busy & ~unit_done;
         end
     end
 

@@ -2516,6 +2516,67 @@ module efu_tb;
   // ------------------------------------------------------------------
   // AXI reset alone
 
+  // Vectors with one event on each lane and their payloads in bank 1 set a
+  // count in that bank every cycle. This holds a COUNT read of bank 1 in the
+  // core until the access that follows the reset has reached it.
+  task automatic reset_count_read();
+    bit [3:0][10:0] slots;
+    bit [10:0]      payload;
+    bit [15:0]      entry;
+    string          access;
+    axi_result_t    result;
+    int             id;
+    int             after;
+
+    entry = ADDR_DIRECTORY + 16'(4 * 300);
+    for (int round = 0; round < 4; round++) begin
+      bit write;
+      int delay;
+      write = round % 2 == 1;
+      delay = round / 2;
+      access = write ? "write" : "read";
+      $display("[%0d] AXI reset %0d cycles after a COUNT read of bank 1, then a %s of directory 300", cycle, delay, access);
+      check_write(entry, efu_words::directory_entry(1, 1, 1));
+
+      // keep count bank 1 busy
+      traffic_defaults();
+      rel_delay_max = 1;
+      for (int i = 0; i < 96; i++) begin
+        for (int k = 0; k < 4; k++) slots[k] = efu_words::queue_on_lane(k);
+        if (!payloads.take(4'b0010, payload)) fail("no payload left in bank 1");
+        send(efu_words::vector_word(slots, 4, payload));
+      end
+      wait_cycles(16);
+
+      // Read another entry first. The directory's read port then holds other
+      // data, so an answer that the core did not make for the access shows.
+      expect_read(ADDR_DIRECTORY + 16'(4 * 71));
+
+      // cut the read with an AXI reset
+      align_axi();
+      id = axi_post(0, ADDR_COUNT + 16'(4 * 5), 0, 0, 0);
+      while (!(results.exists(id) && results[id].address_edge != 0)) @(posedge core_clk);
+      wait_cycles(delay);
+      axi_reset_hold = 1;
+      wait_cycles(16);
+      align_axi();
+      after = axi_post(write, entry, efu_words::directory_entry(1, 1, 2), 4'hF, 1, 1);
+      axi_reset_hold = 0;
+      axi_wait(id, result);
+      if (!result.dropped) begin
+        fail("COUNT read cut by an AXI reset was answered");
+      end
+
+      // check the next access got its own answer
+      axi_wait(after, result);
+      if (result.dropped || result.resp != RESP_OKAY) begin
+        fail($sformatf("%s of directory 300 after an AXI reset answered %0d", access, result.resp));
+      end
+      if (write) expect_read(entry);
+      quiesce("COUNT read cut by an AXI reset");
+    end
+  endtask
+
   task automatic run_reset_axi();
     bit [10:0]   queues [$];
     bit [8:0]    groups [$];
@@ -2571,6 +2632,7 @@ module efu_tb;
     end
     gen_remaining = 0;
     quiesce("AXI resets");
+    reset_count_read();
     check_counters("reset_axi");
   endtask
 
