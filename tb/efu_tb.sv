@@ -652,6 +652,11 @@ module efu_tb;
   // ------------------------------------------------------------------
   // AXI4-Lite master
 
+  // bus state of the master in reset (DIRECTORY 301)
+  localparam bit [15:0] MASTER_RESET_ADDR = 16'h14B4;
+  localparam bit [31:0] MASTER_RESET_DATA = 32'h7E00_0000;
+  localparam bit [3:0]  MASTER_RESET_STRB = 4'b1111;
+
   typedef struct {
     int        id;
     bit        write;
@@ -734,6 +739,12 @@ module efu_tb;
     s_axi_arvalid = 0;
     s_axi_bready = 0;
     s_axi_rready = 0;
+
+    // move the bus to its reset state with the valids
+    s_axi_awaddr = MASTER_RESET_ADDR;
+    s_axi_wdata = MASTER_RESET_DATA;
+    s_axi_wstrb = MASTER_RESET_STRB;
+    s_axi_araddr = MASTER_RESET_ADDR;
   endfunction
 
   // one step of the master, before an axi_clk edge
@@ -2848,14 +2859,14 @@ module efu_tb;
     rel1_valid = 0;
     rel1_id = 0;
     s_axi_awvalid = 0;
-    s_axi_awaddr = 0;
+    s_axi_awaddr = MASTER_RESET_ADDR;
     s_axi_awprot = 0;
     s_axi_wvalid = 0;
-    s_axi_wdata = 0;
-    s_axi_wstrb = 0;
+    s_axi_wdata = MASTER_RESET_DATA;
+    s_axi_wstrb = MASTER_RESET_STRB;
     s_axi_bready = 0;
     s_axi_arvalid = 0;
-    s_axi_araddr = 0;
+    s_axi_araddr = MASTER_RESET_ADDR;
     s_axi_arprot = 0;
     s_axi_rready = 0;
     cycle = 0;
