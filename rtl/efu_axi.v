@@ -61,8 +61,14 @@ module efu_axi (
     wire take_write    = idle & write_pending & (~s_axi_arvalid | ~write);
     wire take_read     = idle & s_axi_arvalid & (~write_pending | write);
 
-    // The master holds its valids until the handshake, so a transfer always
-    // completes in the cycle after the ready flop is set.
+    // A master reset with axi_rst_n drops its valids at once, edges before the
+    // synchronized reset reaches these flops. Take a transaction only at an
+    // edge that sees its valids with the ready, so that nothing the bus shows
+    // after the valids fell is taken.
+    wire write_taken = write_ready & s_axi_awvalid & s_axi_wvalid;
+    wire read_taken  = read_ready & s_axi_arvalid;
+
+    // raise the ready for one cycle
     always @(posedge clk) begin
         if (hs_rst) begin
             write_ready <= 1'b0;
@@ -78,7 +84,7 @@ module efu_axi (
         if (rst) begin
             decide <= 1'b0;
         end else begin
-            decide <= write_ready | read_ready;
+            decide <= write_taken | read_taken;
         end
     end
 
@@ -86,11 +92,11 @@ module efu_axi (
     // a request that an AXI reset dropped. It also picks the next direction
     // when a write and a read wait together.
     always @(posedge clk) begin
-        if (write_ready | read_ready) begin
-            write   <= write_ready;
-            address <= write_ready ? s_axi_awaddr[15:2] : s_axi_araddr[15:2];
+        if (write_taken | read_taken) begin
+            write   <= write_taken;
+            address <= write_taken ? s_axi_awaddr[15:2] : s_axi_araddr[15:2];
         end
-        if (write_ready) begin
+        if (write_taken) begin
             write_data   <= s_axi_wdata;
             write_strobe <= s_axi_wstrb;
         end

@@ -2588,6 +2588,43 @@ module efu_tb;
     end
   endtask
 
+  // The master is reset with the pin after AWREADY and WREADY rise and before
+  // the edge that would take its write, so it drops the valids and drives its
+  // reset state on the bus at that edge.
+  task automatic reset_before_write_handshake();
+    bit [15:0]   entry;
+    axi_result_t result;
+    int          id;
+
+    entry = ADDR_DIRECTORY + 16'(4 * 300);
+    for (int delay = 0; delay < 2; delay++) begin
+      $display("[%0d] AXI reset %0d cycles after AWREADY rose, ahead of the write handshake", cycle, delay);
+      check_write(entry, efu_words::directory_entry(1, 1, 1));
+      check_write(MASTER_RESET_ADDR, 32'hA207_0003);
+      align_axi();
+      id = axi_post(1, entry, efu_words::directory_entry(1, 1, 3), 4'hF, 1);
+
+      // find the edge that first samples the write
+      do begin
+        @(posedge core_clk);
+      end while (s_axi_awvalid !== 1'b1);
+      #(period_ns / 4.0);
+      if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1) begin
+        fail("AWREADY and WREADY did not rise after the edge that sampled the write");
+      end
+
+      // reset the master ahead of the next axi_clk edge
+      wait_cycles(delay);
+      pulse_axi_reset();
+      axi_wait(id, result);
+      if (!result.dropped) begin
+        fail("write cut by an AXI reset ahead of its handshake was answered");
+      end
+      expect_read(MASTER_RESET_ADDR);
+      expect_read(entry);
+    end
+  endtask
+
   task automatic run_reset_axi();
     bit [10:0]   queues [$];
     bit [8:0]    groups [$];
@@ -2644,6 +2681,7 @@ module efu_tb;
     gen_remaining = 0;
     quiesce("AXI resets");
     reset_count_read();
+    reset_before_write_handshake();
     check_counters("reset_axi");
   endtask
 
