@@ -425,8 +425,15 @@ module efu_expand (
     end
 
     // check that a push never overwrites a set
+    // Check only once the reset has acted. Before that the flops hold any
+    // value, and a bench run that starts them at random could trip the check.
+    reg          reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (!rst) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+        if (reset_seen & !rst) begin
             assert (!(set_push & set_full & ~set_pop)) else $error("count set pushed over a held set");
         end
     end
