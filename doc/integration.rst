@@ -158,11 +158,13 @@ core reset during the sweep that follows a joint reset. The directory clear
 is then carried into the next sweep, and all groups read invalid after it,
 so write the groups once ``STATUS.CORE_READY`` is set.
 
-An AXI reset alone drops a transaction in flight without a response. Reset
-the AXI master's port with ``axi_rst_n`` to avoid a master that waits for
-it. An AXI access that is in flight to the core when the core enters reset
-gets SLVERR, and whether a write in it took effect is not defined. Write it
-again once the core is ready.
+An AXI reset alone drops a transaction in flight without a response, and
+whether a write in it takes effect is not defined. The next access is
+answered for its own address. Reset the AXI master's port with
+``axi_rst_n`` to avoid a master that waits for the dropped response. An
+AXI access that is in flight to the core when the core enters reset gets
+SLVERR, and whether a write in it took effect is not defined. Write it again
+once the core is ready.
 
 Software
 --------

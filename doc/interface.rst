@@ -5,6 +5,8 @@ This document gives everything that can be seen at the ports and registers of
 ``efu``. You can verify the block from it alone. Times are in cycles of
 ``core_clk`` unless a clock is named. A transfer on a valid/ready port takes
 place at a rising edge of ``core_clk`` at which both signals are sampled high.
+Only a transfer counts, so a sender may lower valid and change the word while
+ready is low.
 
 Ports
 -----
@@ -58,7 +60,12 @@ channels AW (``awvalid``, ``awready``, ``awaddr``, ``awprot``), W
 (``wvalid``, ``wready``, ``wdata``, ``wstrb``), B (``bvalid``, ``bready``,
 ``bresp``), AR (``arvalid``, ``arready``, ``araddr``, ``arprot``) and R
 (``rvalid``, ``rready``, ``rdata``, ``rresp``). ``awprot`` and ``arprot`` are
-ignored. Address bits 1:0 are ignored.
+ignored. Address bits 1:0 are ignored. ``awready`` and ``wready`` rise
+together, after ``awvalid`` and ``wvalid`` have both been sampled high, and
+the write is taken at the next ``axi_clk`` edge only if both valids are still
+high there. A read is taken at an edge at which ``arvalid`` and ``arready``
+are both high. A slave that raised its ready for a master that then lowered
+valid takes nothing and waits for the next request.
 
 Enqueue word
 ------------
@@ -84,8 +91,10 @@ Every enqueue sets the reference count of its payload to its fan-out. The
 fan-out is 1 for a unicast, count + 1 for a vector and the directory count
 for a multicast to a valid group. A multicast to an invalid group, a
 multicast whose directory count is 0, and an enqueue of the reserved kind
-have fan-out 0. Fan-out 0 sends no event and frees the payload at once.
-The reserved kind is also counted as dropped.
+have fan-out 0. Fan-out 0 sends no event and frees the payload. When the
+FIFO, expansion and release buffer are otherwise empty, the free appears 8
+cycles after the edge that took an enqueue of the reserved kind and 11 cycles
+after it for a multicast. The reserved kind is also counted as dropped.
 
 Lane word
 ---------
@@ -127,7 +136,10 @@ Credits
 
 Each lane has a credit counter. It holds the initial credit of **16** after
 reset. A pulse on ``lanek_credit`` (sampled high at an edge) adds one, and
-every event sent takes one. The lane sends only with a credit in hand. A
+every event sent takes one. A pulse sampled at edge n reaches the counter at
+edge n + 1, and an event takes its credit two edges before the edge at which
+``lanek_valid`` is sampled high with it. The lane sends only with a credit
+in hand. A
 pulse that would raise the counter above 16 is ignored and counted in
 ``LANE_EXCESS_CREDIT``. Pulses are ignored while the core is in reset or
 sweep. The block can tell an excess pulse only when the counter is already
@@ -210,7 +222,10 @@ Flow control
 has room, counting the words in flight, and low while the core is in reset
 or sweep. Once the sweep has ended the block takes one enqueue per cycle as
 long as every lane can send (credits returned) and the releases keep the
-counts from filling.
+counts from filling. This holds for multicasts too. A multicast whose group
+has at most eight queues takes one cycle of expansion, and one of fan-out 0
+takes none of the window, so multicasts to small groups, unicasts and vectors
+mixed in any order are taken one per cycle while the lanes keep up.
 
 An uncontended unicast, sent when the FIFO, the expansion window and its
 lane are empty and the lane holds a credit, has ``lanek_valid`` sampled high
@@ -250,8 +265,10 @@ Address          Name                  Access  Content
 0x1000 + 4g      DIRECTORY g           RW      directory entry of group g
 0x2000 + 16r+4w  LIST r, word w        RW      bits 32w+31:32w of list row r
 0x4000 + 4q      SEQUENCE q            RW      bits 15:0 next sequence number
-                                               of queue q
-0x6000 + 4p      COUNT p               RO      bits 15:0 count of payload p
+                                               of queue q, bits 31:16 read 0
+                                               and are ignored on a write
+0x6000 + 4p      COUNT p               RO      bits 15:0 count of payload p,
+                                               bits 31:16 read 0
 ===============  ====================  ======  ==============================
 
 Counters are 32 bits and wrap. Read-only registers answer a write with
@@ -259,7 +276,7 @@ SLVERR. Every other address in 0x0000 to 0x00FF is unmapped, as are
 0x0100 to 0x0FFF, 0x1800 to 0x1FFF and 0x8000 and above.
 
 ``CORE_READY`` is 1 once the core has left reset and ended its sweep.
-``EXPAND_IDLE`` is 1 when the FIFO, the expansion window and the walk hold
+``EXPAND_IDLE`` is 1 when the FIFO, the expansion queue and window and the walk hold
 no enqueue. ``RELEASE_IDLE`` is 1 when the release buffer is empty. They are
 sampled in the core domain and can lag the core by up to four cycles.
 ``STATUS`` is answered by the AXI domain and can be read while the core is in
@@ -270,7 +287,10 @@ List words 0 to 2 of a write go into a row buffer, and a write of word 3 of
 row r writes the buffer's words 0 to 2 and the new word 3 into row r. The
 buffer is shared by all rows, so write the four words of a row in order,
 without other list writes between them. Reads of list words read the row in
-the table, not the buffer. A write to ``COUNT`` gets SLVERR.
+the table, not the buffer. A write to ``COUNT`` gets SLVERR. A read of
+``COUNT p`` waits for a cycle in which no count set or correction takes bank
+p[1:0]. An access after an AXI reset alone can wait in the same way for a
+``COUNT`` read that the reset dropped.
 
 Accesses that meet
 ------------------
@@ -305,17 +325,22 @@ a walk                                         expansion. A rewrite of a
                                                group in flight is as under
                                                Multicast groups.
 Credit pulse and a send on one lane            Both take effect in the same
-                                               cycle; the counter never goes
-                                               below 0 or above 16.
+                                               cycle (the pulse sampled one
+                                               edge before the counter
+                                               changes, the send two edges
+                                               before ``lanek_valid``); the
+                                               counter never goes below 0 or
+                                               above 16.
 ``COUNTER_CLEAR`` and a counted event in one   The counter reads 0 after the
 cycle                                          clear; the event is not
                                                counted.
 AXI write and AXI read presented together      Served one after the other;
                                                the order is free.
-Reset and any handshake                        No transfer completes at an
-                                               edge at which the port's
-                                               logic is in reset, nor while
-                                               it stays there.
+Reset and any handshake                        A transfer at the first three
+                                               edges after the pin falls is
+                                               lost with the reset. None
+                                               takes place after them while
+                                               the reset lasts.
 =============================================  ==============================
 
 Resets
@@ -336,12 +361,17 @@ alone               cycles                 staging, credits (to 16),
                                            and list rows.
 ``axi_rst_n``       8 ``axi_clk`` cycles   Idles the AXI channels. A
 alone                                      transaction in flight is dropped
-                                           without a response. The core
-                                           runs on.
+                                           without a response, and whether
+                                           a write in it takes effect is
+                                           not defined. The next access is
+                                           answered for its own address.
+                                           The core runs on.
 Both together       both low together for  As both alone, and the sweep also
                     at least 8 ``axi_clk`` writes every directory entry
                     cycles                 to zero, so every group is
-                                           invalid.
+                                           invalid. A shorter overlap
+                                           clears either the whole
+                                           directory or none of it.
 ==================  =====================  =================================
 
 When the core leaves reset it runs a sweep. The sweep lasts 128 cycles, or
@@ -356,12 +386,15 @@ been low together, every later sweep clears the directory until one such
 sweep has run to its end, so a core reset alone during the clear does not
 leave entries uncleared.
 
-A port whose logic is in reset takes no transfer. The flops behind the
-handshakes (every ready and valid output) enter reset one cycle before the
-rest of their domain and leave it with the rest. No transfer completes at the
-edge at which its logic enters reset, and none while it is in reset. An
-AXI access that is in flight to the core when the core enters reset gets
-SLVERR, and whether a write in it took effect is not defined.
+A port whose logic is in reset takes no transfer. Every ready and valid
+output falls at the third edge of its domain's clock after its pin falls:
+two edges pass through the synchronizer, and the handshake flop takes the
+third. The rest of the domain enters reset one edge later, and all of it
+leaves reset together. A neighbour can therefore still sample a ready or
+valid high at the first three edges, and a transfer at those edges is lost
+with the reset. An AXI access that is in flight to the core when the core
+enters reset gets SLVERR, and whether a write in it took effect is not
+defined.
 
 A core reset alone also restarts the lanes and the reference counts, so the
 queue manager and the scheduler must be reset with it; see the integration

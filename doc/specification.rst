@@ -113,13 +113,28 @@ unicast makes a row of one entry and a vector a row of count + 1 entries.
 Each entry holds a queue ID and its destination index, and the row holds the
 fields that its entries share (header, data, fan-out).
 
-A multicast issues its directory read at edge 4. The walk then reads one
-list row per cycle: the head row's address comes from the directory entry,
-and each later address is taken straight from the ``next`` field of the row
-just read. The next multicast's directory read overlaps the current walk.
-Each walked row enters the window with min(8, remaining) entries. The two
-directory macros hold groups 0 to 255 and 256 to 511, and the two list
-macros hold rows 0 to 255 and 256 to 511, each addressed by bits 7:0.
+Taken words pass through a queue of three entries in enqueue order. A
+multicast issues its directory read at edge 4, as it is taken, and the entry
+returns into the queue beside its word. The head of the queue leaves when no
+walk row is due in the next cycle and the window has a row for it. A
+multicast starts its walk as it leaves, and a unicast or vector writes its
+row in the next cycle, so the first row of each word comes one cycle after
+it leaves and rows keep enqueue order. A unicast, vector or reserved word
+skips the queue and decodes at edge 4 when the queue is empty and no walk or
+earlier word is still due, which keeps the uncontended latency at 8 cycles.
+Three entries are the fewest that keep one word per cycle, because a
+multicast leaves two cycles after its directory read at the earliest.
+
+The walk reads one list row per cycle: the head row's address comes from the
+directory entry, and each later address is taken straight from the ``next``
+field of the row just read. Each walked row enters the window with
+min(8, remaining) entries. A walk that ends by its count lets the next
+multicast start in the cycle of its last row, so multicasts to groups of up
+to eight queues take one cycle of expansion each, and a multicast of fan-out
+0 takes none. A walk that ends short on a ``last`` row holds the next
+multicast until its correction has left. The two directory macros hold
+groups 0 to 255 and 256 to 511, and the two list macros hold rows 0 to 255
+and 256 to 511, each addressed by bits 7:0.
 
 The window holds at least eight rows in age order. In every cycle each lane
 takes the oldest entry for its lane in the window, if its steering register
@@ -130,27 +145,29 @@ lane take 8 cycles each in any row order, because the window holds the four
 rows of one multicast and the next. Lanes take entries oldest first, so the
 order of each queue holds.
 
-The count set for an enqueue is requested once its fan-out is known: at the
-decode step for a unicast or vector, and when the directory entry returns
-for a multicast. Fan-out 0 (an invalid group, a directory count of 0, the
-reserved kind) is a set to zero, which frees the payload. When a walk ends
-short, expansion sends a correction of the shortfall to the count bank.
+The count set for an enqueue is pushed with its first row: at the decode
+step for a unicast or vector, and with the first walked row for a multicast.
+A word without a row pushes its set in the cycle where its row would be.
+Fan-out 0 (an invalid group, a directory count of 0, the reserved kind) is a
+set to zero, which frees the payload. When a walk ends short, expansion
+sends a correction of the shortfall to the count bank.
 
 Expansion holds one count set at a time, in a single 24-bit entry with its
-full flag. At most one set is pushed per cycle, because a decode and a
-multicast push exclude each other. The count banks take a set in every
+full flag. At most one set is pushed per cycle, because one word leaves the
+queue per cycle and a word skips the queue only when none left in the cycle
+before. The count banks take a set in every
 cycle outside the reset sweep (``set_ready`` is low only while the sweep
 runs), and no enqueue reaches expansion during the sweep, because
 ``ev_ready`` stays low until it ends. A set therefore leaves in the cycle
 after its push, and the entry can take the next set in that same cycle, so
 the push has no room check and a second entry would never fill. An
 assertion in ``efu_expand`` fails any bench run in which a push meets a held
-set that is not taken in the same cycle. A decoded row is held in the
-window until its set is taken, and a walk starts only once the entry is
-empty, so no lane sends an event ahead of its payload's count set.
+set that is not taken in the same cycle. A row written with its set is held
+in the window until the set is taken, so no lane sends an event ahead of its
+payload's count set.
 
 An AXI access to a directory or list macro takes one cycle from expansion,
-in which the walk and the directory read hold.
+in which the walk, a multicast's directory read and its start hold.
 
 Lanes
 -----
@@ -457,21 +474,42 @@ FIGURE                         Meaning                                        Bo
                                counted as in the unicast pipeline
 ``enqueue_rate``               enqueues accepted per core cycle over 4,000    >= 1.0
                                cycles of back-to-back unicasts to random
-                               queues and payloads, with a credit returned
-                               on every lane in every cycle and each payload
+                               queues and payloads, with the queue manager
+                               draining one event per lane per cycle and
+                               returning a credit for each, and each payload
                                released once and reused after its free
 ``multicast32_cycles``         cycles per 32-destination multicast with       <= 8
                                eight queues per lane, back to back, in
                                steady state, the largest over sorted and
                                random row orders
 ``stall_enqueue_rate``         enqueues accepted per core cycle under the     none
-                               credit-stall pattern
+                               credit-stall pattern, in one window of the
+                               ``credit_stall`` run at seed 1
+``multicast_mix_rate``         enqueues accepted per core cycle over 1,000    >= 1.0
+                               cycles of one-queue multicasts and unicasts
+                               mixed at random, after 300 cycles of warm-up,
+                               with credits returned at the next edge and
+                               each event released one cycle after it
+                               arrives
 =============================  =============================================  ======
 
 The credit-stall pattern sends back-to-back unicasts to random queues for
 4,000 cycles. The queue manager model keeps 16 events per lane and drains one
 per cycle, returning a credit for each, except that lane k drains nothing
-in cycles 200k to 200k + 199 of every 800.
+in cycles 200k to 200k + 199 of every 800. The figure varies with the
+random queues. Sign-off runs the bench with Verilator's seed 1 beside the
+bench's own seed 1. Run so with seeds 1 to 8, the ``credit_stall`` run lies
+from 0.714 to 0.792, with a mean of 0.747 (0.728 to 0.801, mean 0.763,
+before expansion queued its words).
+
+The ``multicast_rate`` run also holds back-to-back multicasts to one group,
+under the same credits and releases as ``multicast_mix_rate``, to at least
+one per cycle for groups of one and two queues and for fan-out 0 (an invalid
+group and a group of count 0), and to at least one per two cycles for four
+queues. It checks that back-to-back one-queue multicasts at an idle block
+leave lane 0 on consecutive cycles, that fan-out 0 frees its payload within
+11 cycles of the edge that took it, and that a unicast behind a fan-out-0
+multicast is not delayed when the window has a single free row.
 
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
@@ -564,18 +602,35 @@ macro turned by 180 degrees, abutting directory macros and a cut chain
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``dadd2bc``, the last commit that changed
-``rtl/``. The first full sign-off run (run s1 in ``runs/``) called for no RTL
-change: its setup miss of 13 ps on one path was closed by repair after
-routing. From the freeze on, an RTL change needs a reason from a report, a
-row of the design review or a failing test, and is recorded with it.
+The RTL was frozen at commit ``dadd2bc``, which set ``STAGE_DEPTH`` to 12.
+From the freeze on, an RTL change needs a reason from a report, a row of the
+design review or a failing test, and is recorded with it. These changes have
+been made since.
 
-The count-set queue of expansion was cut from two entries to one after the
-freeze. The reason is the mutation report of the sign-off command, whose
-survivors 97 (default draw) and 100 (draw 3) lay in the queue's full flag
-and its pop. Reading the RTL showed that the second entry can never fill,
-as described under Expansion. The change removes one 24-bit entry, its
-clock gate, both pointers and the queue tag of each window row. Every
-output of expansion is the same as before in every cycle of the eleven
-bench runs (``set_id`` and ``set_value`` only while ``set_valid`` is high),
-and the bench figures are unchanged.
+===========  ===========================================  ====================
+Commit       Change                                       Reason
+===========  ===========================================  ====================
+``1f4187b``  count-set queue of expansion cut from two    mutation survivors
+             entries to one                               in the queue's full
+                                                          flag and pop; the
+                                                          second entry can
+                                                          never fill
+``3de5543``  taken words queued in order in expansion,    multicasts taken at
+             and a multicast's walk started as it leaves  one per four cycles
+``929ab79``  a unit request cut by an AXI reset finishes  the access after
+             without answering the next access            the reset took the
+                                                          dropped request's
+                                                          answer
+``6c1be51``  an AXI transaction taken only at an edge     a reset master's bus
+             that sees its valids with the ready          was written after
+                                                          its valids fell
+``c4144a6``  count-set assertion checks only after the    runs with random
+             core reset has acted                         initial state
+                                                          tripped it
+===========  ===========================================  ====================
+
+The first change leaves every output of expansion the same as before in
+every cycle of the bench (``set_id`` and ``set_value`` only while
+``set_valid`` is high). The second, third and fourth each came with a bench
+case that fails without it, in the runs ``multicast_rate`` and
+``reset_axi``. The last changes no logic that synthesis keeps.
