@@ -325,12 +325,8 @@ a walk                                         expansion. A rewrite of a
                                                group in flight is as under
                                                Multicast groups.
 Credit pulse and a send on one lane            Both take effect in the same
-                                               cycle (the pulse sampled one
-                                               edge before the counter
-                                               changes, the send two edges
-                                               before ``lanek_valid``); the
-                                               counter never goes below 0 or
-                                               above 16.
+                                               cycle; the counter never goes
+                                               below 0 or above 16.
 ``COUNTER_CLEAR`` and a counted event in one   The counter reads 0 after the
 cycle                                          clear; the event is not
                                                counted.
