@@ -12,6 +12,7 @@ module efu_tb;
   localparam int FANOUT0_FREE_BOUND = 11;
   localparam int STAGE_DEPTH        = 12;
   localparam int WINDOW_ROWS        = 8;
+  localparam int QUEUED_WORDS       = 3;
   localparam int SWEEP_SLACK        = 12;
   localparam int AXI_TIMEOUT        = 4000;
   localparam int WHEEL              = 256;
@@ -806,13 +807,13 @@ module efu_tb;
 
     // drive the channels
     s_axi_awvalid = write_active && !aw_done && aw_wait == 0;
-    s_axi_awaddr = write_active ? write_req.addr : 16'($urandom);
+    s_axi_awaddr = write_active && !aw_done ? write_req.addr : 16'($urandom);
     s_axi_awprot = $urandom;
     s_axi_wvalid = write_active && !w_done && w_wait == 0;
-    s_axi_wdata = write_active ? write_req.data : $urandom;
-    s_axi_wstrb = write_active ? write_req.strb : 4'($urandom);
+    s_axi_wdata = write_active && !w_done ? write_req.data : $urandom;
+    s_axi_wstrb = write_active && !w_done ? write_req.strb : 4'($urandom);
     s_axi_arvalid = read_active && !ar_done && ar_wait == 0;
-    s_axi_araddr = read_active ? read_req.addr : 16'($urandom);
+    s_axi_araddr = read_active && !ar_done ? read_req.addr : 16'($urandom);
     s_axi_arprot = $urandom;
     s_axi_bready = axi_random ? ($urandom_range(0, 99) < 60) : 1'b1;
     s_axi_rready = axi_random ? ($urandom_range(0, 99) < 60) : 1'b1;
@@ -1556,8 +1557,8 @@ module efu_tb;
     drain_mode = DRAIN_FREE;
     quiesce("credit stall");
 
-    // A lane stopped alone must back up its credit, its staging, the window
-    // and the FIFO before ev_ready falls.
+    // A lane stopped alone must back up its credit, its staging, the window,
+    // expansion's queue and the FIFO before ev_ready falls.
     for (int lane = 0; lane < 4; lane++) begin
       lane_hold = 4'b0001 << lane;
       gen_lanes = 4'b0001 << lane;
@@ -1567,9 +1568,9 @@ module efu_tb;
       held = accepted_total - accepted_before;
       gen_remaining = 0;
       $display("[%0d] %0d enqueues taken with lane %0d stopped", cycle, held, lane);
-      if (held < 128 + INITIAL_CREDIT + STAGE_DEPTH + WINDOW_ROWS) begin
+      if (held < 128 + INITIAL_CREDIT + STAGE_DEPTH + WINDOW_ROWS + QUEUED_WORDS) begin
         fail($sformatf("only %0d enqueues taken with lane %0d stopped, expected at least %0d", held, lane,
-                       128 + INITIAL_CREDIT + STAGE_DEPTH + WINDOW_ROWS));
+                       128 + INITIAL_CREDIT + STAGE_DEPTH + WINDOW_ROWS + QUEUED_WORDS));
       end
       lane_hold = 0;
       quiesce("one lane stopped");
