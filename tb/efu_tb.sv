@@ -2455,6 +2455,7 @@ module efu_tb;
     lane_hold = 4'hF;
     wait_cycles(300);
     pulse_core_reset();
+    gen_remaining = 0;
     wait_ready("credit check");
     wait_core_ready();
     traffic_defaults();
