@@ -499,8 +499,8 @@ per cycle, returning a credit for each, except that lane k drains nothing
 in cycles 200k to 200k + 199 of every 800. The figure varies with the
 random queues. Sign-off runs the bench with Verilator's seed 1 beside the
 bench's own seed 1. Run so with seeds 1 to 8, the ``credit_stall`` run lies
-from 0.714 to 0.792, with a mean of 0.747 (0.728 to 0.801, mean 0.763,
-before expansion queued its words).
+from 0.726 to 0.793, with a mean of 0.763. The same bench on the RTL before
+expansion queued its words gives 0.721 to 0.788, with a mean of 0.753.
 
 The ``multicast_rate`` run also holds back-to-back multicasts to one group,
 under the same credits and releases as ``multicast_mix_rate``, to at least
