@@ -181,7 +181,7 @@ after a ``last`` row with events still remaining, the walk is short: the
 payload's count is lowered by the shortfall (which can free it) and
 ``WALK_SHORT`` counts it. A looping list ends at the count.
 
-The walk uses the directory entry as read at its start. You must not rewrite
+The walk uses the directory entry as read when the multicast is taken. You must not rewrite
 the directory entry or list rows of a group while multicasts to it are in
 flight. ``STATUS.EXPAND_IDLE`` shows when no enqueue is in expansion. A
 rewrite in flight cannot hang the block or leak a payload, but which events
@@ -276,11 +276,13 @@ SLVERR. Every other address in 0x0000 to 0x00FF is unmapped, as are
 0x0100 to 0x0FFF, 0x1800 to 0x1FFF and 0x8000 and above.
 
 ``CORE_READY`` is 1 once the core has left reset and ended its sweep.
-``EXPAND_IDLE`` is 1 when the FIFO, the expansion queue and window and the walk hold
-no enqueue. ``RELEASE_IDLE`` is 1 when the release buffer is empty. They are
-sampled in the core domain and can lag the core by up to four cycles.
-``STATUS`` is answered by the AXI domain and can be read while the core is in
-reset (it then reads ``CORE_READY`` = 0).
+``EXPAND_IDLE`` is 1 when the FIFO, expansion's queue and window and the
+walk hold no enqueue. It can rise while the last count set or shortfall
+correction is still on its way to the reference counts. ``RELEASE_IDLE`` is
+1 when the release buffer is empty. They are sampled in the core domain and
+can lag the core by up to four cycles. ``STATUS`` is answered by the AXI
+domain and can be read while the core is in reset (it then reads
+``CORE_READY`` = 0).
 
 A directory write with a count above 4,096 gets SLVERR and is not written.
 List words 0 to 2 of a write go into a row buffer, and a write of word 3 of

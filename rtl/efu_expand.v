@@ -634,8 +634,8 @@ module efu_expand (
 
     // pick the oldest entry per lane
     // Each lane takes its first entry in the oldest row that holds one.
-    // Held rows are always the youngest. A lane with an entry in a row that
-    // is not held therefore never waits for the count set.
+    // A held row can be older than a row that is not held (a walk's later
+    // rows). Holds matter only while set_ready is low, in the empty sweep.
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_pick
             wire [7:0]   has = has_all[8 * lane + 7:8 * lane];

@@ -1790,6 +1790,20 @@ module efu_tb;
     send(efu_words::unicast_word(pick_queue(), payload_now()));
     quiesce("last early");
 
+    // Short on its head row, so that the count set and the correction leave
+    // together. Back-to-back shorts keep the correction path busy, and each
+    // multicast behind must wait until its predecessor's correction is out.
+    $display("[%0d] short head rows, multicasts behind them", cycle);
+    for (int e = 0; e < 8; e++) entry[e] = pick_queue();
+    write_row(26, entry, 27, 1);
+    write_directory(309, 1, 26, 20);
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) send(efu_words::multicast_word(309, payload_now()));
+      send(efu_words::multicast_word(303, payload_now()));
+      send(efu_words::unicast_word(pick_queue(), payload_now()));
+    end
+    quiesce("short head rows");
+
     // one full row, and a row and one
     queues.delete();
     for (int i = 0; i < 9; i++) queues.push_back(pick_queue());
