@@ -234,11 +234,19 @@ module efu_tb;
       axi_waiting = 1;
       axi_quiet_from = first_axi_edge(next_edge) + 6;
       axi_release_edge = 0;
-      restart_axi_master();
+      if (!master_outside_reset) begin
+        restart_axi_master();
+      end
     end else if (!axi_reset_hold && axi_held) begin
       axi_rst_n = 1;
       axi_held = 0;
       axi_release_edge = first_axi_edge(next_edge);
+
+      // A master outside the reset keeps its requests. What the slave took
+      // before the reset will never be answered.
+      if (master_outside_reset) begin
+        drop_axi_accesses(1);
+      end
     end
 
     // both low together clears the directory
@@ -705,6 +713,7 @@ module efu_tb;
   bit           prev_r_taken;
   bit [1:0]     prev_rresp;
   bit [31:0]    prev_rdata;
+  bit           master_outside_reset;
 
   function automatic bit core_up();
     return core_live && !core_waiting && !core_held;
@@ -718,21 +727,26 @@ module efu_tb;
     return (addr - ADDR_SEQUENCE) >> 2;
   endfunction
 
-  // drop the transactions in flight, as the AXI reset does
-  function automatic void restart_axi_master();
-    if (write_active) begin
+  // end accesses without an answer, every one or only those the slave took
+  function automatic void drop_axi_accesses(bit taken_only);
+    if (write_active && (!taken_only || aw_done && w_done)) begin
       results[write_req.id].dropped = 1;
       axi_finished[write_req.id % 1024] = 1;
       if (is_sequence(write_req.addr) && aw_done && w_done) begin
         model.sequence_answered(sequence_queue(write_req.addr), 0, 0);
       end
+      write_active = 0;
     end
-    if (read_active) begin
+    if (read_active && (!taken_only || ar_done)) begin
       results[read_req.id].dropped = 1;
       axi_finished[read_req.id % 1024] = 1;
+      read_active = 0;
     end
-    write_active = 0;
-    read_active = 0;
+  endfunction
+
+  // drop the transactions in flight, as the AXI reset does
+  function automatic void restart_axi_master();
+    drop_axi_accesses(0);
     prev_bvalid = 0;
     prev_rvalid = 0;
     s_axi_awvalid = 0;
@@ -754,7 +768,7 @@ module efu_tb;
     bit r_taken;
     bit expect_okay;
 
-    if (axi_held) begin
+    if (axi_held && !master_outside_reset) begin
       s_axi_awvalid = 0;
       s_axi_wvalid = 0;
       s_axi_arvalid = 0;
@@ -2931,6 +2945,7 @@ module efu_tb;
     releases_taken = 0;
     axi_next_id = 0;
     axi_random = 0;
+    master_outside_reset = 0;
     write_active = 0;
     read_active = 0;
     write_since = 0;
