@@ -2352,6 +2352,19 @@ module efu_tb;
     model.directory_known[group] = '1;
   endtask
 
+  // read back a sequence number that a write near a reset may or may not have changed
+  task automatic settle_sequence(bit [10:0] qid, bit [15:0] old_value, bit [15:0] new_value);
+    axi_result_t result;
+    axi_read(ADDR_SEQUENCE + 16'(4 * qid), result);
+    if (result.resp != RESP_OKAY) begin
+      fail($sformatf("sequence %0d read after reset answered %0d", qid, result.resp));
+    end else if (result.data[15:0] != old_value && result.data[15:0] != new_value) begin
+      fail($sformatf("sequence %0d reads %h after a write cut by reset, neither %h nor %h", qid, result.data, old_value, new_value));
+    end
+    model.seq_next[qid] = result.data[15:0];
+    model.seq_alt_valid[qid] = 0;
+  endtask
+
   // time an access to the core at rest
   task automatic access_time(output int cycles);
     axi_result_t result;
@@ -2655,6 +2668,94 @@ module efu_tb;
     end
   endtask
 
+  // The master stays out of reset while axi_rst_n pulses, so the slave can
+  // take its request at the edges just after the pin falls, and the request
+  // can reach the core as the AXI logic enters reset. The pin falls from eight
+  // cycles before the valids rise to eleven after.
+  task automatic reset_with_master_running();
+    string       names [7];
+    bit [10:0]   qid;
+    bit [15:0]   address;
+    bit [31:0]   data;
+    bit [31:0]   old_value;
+    bit          write;
+    axi_result_t result;
+    int          id;
+    int          early;
+    int          dropped;
+    int          late;
+
+    names = '{"directory read", "list read", "sequence read", "count read", "counter read",
+              "directory write", "sequence write"};
+    qid = efu_words::queue_on_lane(2);
+    check_write(ADDR_SEQUENCE + 16'(4 * qid), 32'h1234);
+    master_outside_reset = 1;
+    for (int kind = 0; kind < 7; kind++) begin
+      early = 0;
+      dropped = 0;
+      late = 0;
+      for (int offset = -8; offset < 12; offset++) begin
+        write = kind >= 5;
+        case (kind)
+          0: address = ADDR_DIRECTORY + 16'(4 * 70);
+          1: address = ADDR_LIST + 16'(16 * 1 + 4);
+          2: address = ADDR_SEQUENCE + 16'(4 * qid);
+          3: address = ADDR_COUNT + 16'(4 * $urandom_range(0, PAYLOADS - 1));
+          4: address = ADDR_ENQ_ACCEPTED;
+          5: address = ADDR_DIRECTORY + 16'(4 * 72);
+          default: address = ADDR_SEQUENCE + 16'(4 * qid);
+        endcase
+        data = kind == 5 ? efu_words::directory_entry(1, 9'($urandom), 13'($urandom_range(1, 4096))) : $urandom_range(0, 65535);
+        old_value = kind == 5 ? model.directory[72] : model.seq_idle(qid);
+
+        // leave other data in the core's answer
+        expect_read(ADDR_DIRECTORY + 16'(4 * 71));
+
+        // raise the valids and pulse the pin around them
+        align_axi();
+        fork
+          begin
+            wait_cycles(offset > 0 ? offset : 0);
+            pulse_axi_reset();
+          end
+          begin
+            wait_cycles(offset < 0 ? -offset : 0);
+            id = axi_post(write, address, data, 4'hF, 1, 1);
+          end
+        join
+
+        // wait out any answer that the reset should have dropped
+        wait_cycles(32);
+
+        // count the outcome
+        axi_wait(id, result);
+        if (result.dropped) begin
+          dropped++;
+        end else if (result.address_edge > axi_release_edge) begin
+          late++;
+        end else begin
+          early++;
+        end
+
+        // check a write's effect, or settle a write that the reset cut
+        if (write && !result.dropped) begin
+          expect_read(address);
+        end else if (kind == 5) begin
+          settle_directory(72, old_value, data, '1);
+        end else if (kind == 6) begin
+          settle_sequence(qid, old_value[15:0], data[15:0]);
+        end
+      end
+      $display("[%0d] AXI reset around a %s: %0d answered before the reset, %0d dropped, %0d answered after",
+               cycle, names[kind], early, dropped, late);
+      if (dropped == 0 || late == 0) begin
+        fail($sformatf("AXI resets around a %s were not both dropped and answered after", names[kind]));
+      end
+    end
+    master_outside_reset = 0;
+    expect_read(ADDR_DIRECTORY + 16'(4 * 71));
+  endtask
+
   task automatic run_reset_axi();
     bit [10:0]   queues [$];
     bit [8:0]    groups [$];
@@ -2712,6 +2813,7 @@ module efu_tb;
     quiesce("AXI resets");
     reset_count_read();
     reset_before_write_handshake();
+    reset_with_master_running();
     check_counters("reset_axi");
   endtask
 
