@@ -361,3 +361,94 @@ the fix taken before run m8.
      - low
      - The finish stage runs ``global_connect`` on every cell.
      - sign-off's LVS and power checks of run m8
+
+Review of the expansion queue and the AXI reset changes
+-------------------------------------------------------
+
+The queue of taken words in expansion, the ``dropped`` flag of the register
+access and the AXI slave's handshake condition were reviewed against the
+requirements and the changes alone. Cases were worked through the RTL, and
+each was backed by bench runs: every run at seeds 1 to 40 with random initial
+state, and a harness, not kept in the repository, that checked the
+expansion unit's port and ordering invariants in every cycle and counted the
+cases it reached. It found no defect. The cases found safe were a row write
+without a free row, a decoded and a walked row in one cycle, a bypass beside
+a leaving word, a set pushed over a held one (2,810 pushes onto a full
+register, each popped in the same cycle), back-to-back walks ending by their
+count, stalled and resumed walks, short walks, an AXI table access in each
+cycle around a multicast's take, capture and start, fan-out 0 and reserved
+words at every queue depth, a core reset with the queue at every depth, a
+window full of walked rows with every lane held, and an AXI reset in every
+cycle of each unit's access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - No bench run ended a walk short on its head row, where the count set
+       and the correction leave together, or held a multicast at the head
+       for a pending correction. Without the correction term in the head's
+       leave condition every run passed while payloads leaked.
+     - medium
+     - The ``errors`` run sends back-to-back multicasts to a group of count
+       20 whose head row is marked last, with other words behind them.
+     - ``errors`` (fails with the term removed: "block did not drain (12
+       payloads out ...)")
+   * - E2
+     - The bench's AXI master is reset with ``axi_rst_n``, so only COUNT
+       reads were ever cut in the core, and the ``dropped`` flag's table and
+       sequence cases and the term that stops a start during the reset were
+       not reached.
+     - low
+     - The ``reset_axi`` run also pulses the slave's reset with a master that
+       stays out of it, around each kind of access. At seed 3 it reaches 6
+       cut table requests, 4 cut sequence requests and 16 cycles of held
+       starts. It catches no fault of the flag that the COUNT case does not:
+       a cut table or sequence request ends inside the reset, and a start
+       during the reset can only make a cut write take effect, which the
+       interface leaves undefined.
+     - ``reset_axi``
+   * - E3
+     - The comment above the lane pick said that held rows are always the
+       youngest. A walk's later rows now follow its held first row. Holds
+       matter only while ``set_ready`` is low, during the sweep, when the
+       window is empty.
+     - low
+     - Comment corrected.
+     - reading
+   * - E4
+     - ``EXPAND_IDLE`` leaves out a held count set and a pending correction,
+       and no run checks the status with a word waiting in the queue.
+     - low
+     - The interface says that the status can rise while the last set or
+       correction is on its way. No run is added, because the queue holds a
+       word alone, with the window empty and no walk, for two cycles at most,
+       well under the status's lag.
+     - none
+   * - E5
+     - Synthesis grows from 45,657 to 48,452 cells (11,772 to 12,528 flops),
+       above the plan's 50,000 placed cells once the tree and repair are
+       added.
+     - low
+     - Accepted. The block is routed and signed off at this size.
+     - run m12
+   * - E6
+     - The interface said that a walk uses the directory entry as read at
+       its start. It is read when the multicast is taken, which can be long
+       before its walk starts.
+     - low
+     - Wording corrected.
+     - reading
+   * - E7
+     - A master that lowers only one of ``awvalid`` and ``wvalid`` after the
+       readies rose gets no response and hangs.
+     - none
+     - Only a master outside AXI can do this. The slave takes nothing and
+       answers the next write correctly.
+     - the review harness
