@@ -515,25 +515,31 @@ Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's mutation check passes its bars in the default draw and in draws
-1 to 3. These survivors remain, and each was run against all eleven runs of
-the bench. The reasons below come from reading the RTL; none is a formal
-proof. The default draw and draw 3 were run again after the change to the
-count-set queue (see RTL freeze) and again after the credit-limit case was
-added to the ``credit_stall`` run. Draws 1 and 2 were not run again.
+1 to 3, run on the RTL and bench of commit ``761803f`` against all twelve
+runs.
+
+=======  ===========  ===============
+Draw     All modules  Control logic
+=======  ===========  ===============
+default  30 of 30     20 of 20
+1        30 of 30     20 of 20
+2        30 of 30     19 of 20
+3        29 of 30     20 of 20
+=======  ===========  ===============
+
+Two mutants survive. The reasons below come from reading the RTL; neither is
+a formal proof.
 
 =============  ================================  ==========================================
 Draw, number   Mutant                            Why no run can show it
 =============  ================================  ==========================================
-3, 101         ``set_ready`` stuck at 1 in the   The core reset empties the entry, and
-               pop of the count-set entry        only a decode or a multicast fills it. No
-                                                 enqueue reaches expansion until the sweep
-                                                 has ended, because the FIFO is cleared and
-                                                 ``ev_ready`` stays low. The entry is
-                                                 therefore empty in every cycle in which
-                                                 ``set_ready`` is low.
-2, 107         the list read enable stuck at 1   The extra reads fall in cycles whose read
-                                                 data nothing uses.
-3, 6           lane 1 staging entry 11's clock   The entry loads the same word half a cycle
+2, 107         ``walk_start`` stuck at 1 in the  The list macros then read in every cycle.
+               list read enable                  A walk row uses the data of the read in
+                                                 the cycle before it, and a table read the
+                                                 data of its grant cycle, both real reads,
+                                                 so the extra reads fall in cycles whose
+                                                 read data nothing uses.
+3, 5           lane 1 staging entry 11's clock   The entry loads the same word half a cycle
                gate on the inverted clock        early. Its old word is read in that cycle
                                                  only if it is also the head, which needs a
                                                  push into a full staging. The registered
@@ -543,23 +549,13 @@ Draw, number   Mutant                            Why no run can show it
                                                  takes a push.
 =============  ================================  ==========================================
 
-Survivor 29 of draw 3 inverted the ``~issue`` term of lane 3's excess-credit
-condition. The credit-limit case now catches it. For each lane in turn it
-sends pulses at a full counter, holds the lane's credits until exactly 16
-events are out, sends three pulses that are not owed while every credit is
-out, and expects three more events. Once every credit has come home, the
-three surplus pulses must appear in ``LANE_EXCESS_CREDIT`` beside those sent
-at the full counter.
-
-With the case in the bench, the two draws that were run again catch these
-numbers of mutants.
-
-=======  ===========  ===============
-Draw     All modules  Control logic
-=======  ===========  ===============
-default  30 of 30     20 of 20
-3        29 of 30     19 of 20
-=======  ===========  ===============
+Four earlier survivors led to cases that are now in the bench: the excess
+credit at a full counter (``credit_stall``, the credit-limit case), a
+fan-out-0 multicast that takes a window row (``multicast_rate``), a staging
+cut short in one lane (``credit_stall``, which counts expansion's queue
+among the words a stopped lane holds back), and an AXI strobe loaded outside
+the handshake (the AXI master drives random address, data and strobe after
+each handshake).
 
 Checks of the netlist and layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
