@@ -181,12 +181,13 @@ after a ``last`` row with events still remaining, the walk is short: the
 payload's count is lowered by the shortfall (which can free it) and
 ``WALK_SHORT`` counts it. A looping list ends at the count.
 
-The walk uses the directory entry as read when the multicast is taken. You must not rewrite
-the directory entry or list rows of a group while multicasts to it are in
-flight. ``STATUS.EXPAND_IDLE`` shows when no enqueue is in expansion. A
-rewrite in flight cannot hang the block or leak a payload, but which events
-are sent is then not defined, except that the walk still ends at the count
-read at its start or at a row with ``last`` set, and the count is corrected.
+The walk uses the directory entry as read when the multicast is taken. You
+must not rewrite the directory entry or list rows of a group while
+multicasts to it are in flight. ``STATUS.EXPAND_IDLE`` shows when no enqueue
+is in expansion. A rewrite in flight cannot hang the block or leak a
+payload, but which events are sent is then not defined, except that the walk
+still ends at the count read with its entry or at a row with ``last`` set,
+and the count is corrected.
 
 Reference counts and frees
 --------------------------
