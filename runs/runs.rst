@@ -331,6 +331,16 @@ estimate, because their Liberty is typical only (derated by 10%).
      - 0
      - not read
      - 51,714 cells (global route)
+   * - m12
+     - ``c4144a6`` (RTL mends), clean checkout
+     - detailed route: 1 marker left after iteration 13 (run stopped or went on past this record, see its record)
+     - +34.6 (global route)
+     - 0
+     - +8.0 (FF, global route)
+     - 0 (global route)
+     - 1 (detailed route, iterations 13 to 33 and on)
+     - not read
+     - 55,691 cells (global route)
 
 Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``c1-c3-clock-tree.rst``, ``r1-route.rst``, ``s1-signoff.rst``,
@@ -339,4 +349,5 @@ Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``c4-c5-clock-latency.rst``, ``m2-make-signoff-clean.rst``,
 ``a1-router-stops.rst``, ``m3-make-signoff-clean.rst``,
 ``m4-make-signoff-clean.rst``, ``m5-release-1.0.rst``, ``m6-hold-stage.rst``,
-``m7-release-1.1.rst``, ``m6-clock-cost.rst``, ``x1-x6-clock-leaves.rst``, ``m8-m10-leaf-clones.rst``.
+``m7-release-1.1.rst``, ``m6-clock-cost.rst``, ``x1-x6-clock-leaves.rst``, ``m8-m10-leaf-clones.rst``,
+``m12-rtl-mends.rst``.

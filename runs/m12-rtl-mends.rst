@@ -1,0 +1,162 @@
+m12: the RTL mends from a clean checkout
+========================================
+
+Three defects at the ports needed RTL changes, and the block was laid out
+again with them. Run m12 is ``make signoff`` from a clean checkout at
+``c4144a6``, with an empty ``build/`` and HOME and the locked limits beside
+the clone, started at 11:18. It also carries the leaf clones of runs m8 to
+m10, which had not been through the repair passes.
+
+The defects
+-----------
+
+Multicasts were taken at one per four cycles, and multicasts of fan-out 0 at
+one per two. A parked multicast was held from its directory read through the
+capture, the count-set push and a wait for the set register to empty until
+its walk started, four cycles after it was taken, and a unicast or vector
+behind it was decoded only once the walk had ended. Expansion now passes the
+taken words through a queue of three entries in order. A multicast reads its
+directory entry as it is taken, leaves when no walk row is due in the next
+cycle and starts its walk as it leaves, and a unicast or vector writes its
+row one cycle after it leaves. The first walked row carries the count set.
+A decode still skips the queue when nothing older waits, so an uncontended
+unicast still takes 8 cycles.
+
+An AXI reset alone during a slow ``COUNT`` read made the next access take
+the dropped read's acknowledge: a read returned the wrong register and a
+write was answered OKAY without taking effect. The register access now
+marks a unit request that an AXI reset cuts, lets it finish without an
+acknowledge, and starts no access while the AXI reset is seen.
+
+An AXI reset alone between the edge that raised ``awready`` and ``wready``
+and the handshake edge wrote whatever a reset master showed on the bus. The
+slave now takes a transaction only at an edge at which its valids and ready
+are both high.
+
+Bench runs of the new cases (``multicast_rate``, and ``reset_axi`` for the
+AXI resets), before and after the changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Before
+     - After
+   * - back-to-back multicasts to a group of 1, 2 and 4 queues
+     - 0.250 per cycle
+     - 1.000 per cycle
+   * - the same to an invalid group and to a group of count 0
+     - 0.500 per cycle
+     - 1.000 per cycle
+   * - one-queue multicasts mixed with unicasts (``multicast_mix_rate``)
+     - 0.337 per cycle
+     - 1.000 per cycle
+   * - back-to-back one-queue multicasts at an idle block, on lane 0
+     - 4 cycles apart
+     - 1 cycle apart
+   * - ``COUNT`` read cut by an AXI reset, then a read of ``DIRECTORY 300``
+     - answered with ``DIRECTORY 71``
+     - answered with ``DIRECTORY 300``
+   * - the same, then a write of ``DIRECTORY 300``
+     - answered OKAY, not written
+     - written
+   * - AXI reset before the write handshake edge, ``DIRECTORY 301``
+     - 7e000000 written
+     - keeps a2070003
+
+The rates before the changes were read with the run's limit of eight
+failures raised, so that it went on to the end. A fan-out-0 multicast now
+frees its payload 11 cycles after the edge that took it, one cycle later
+than before, because it leaves the queue once its directory entry is
+captured. The reserved kind still takes 8.
+
+Synthesis
+---------
+
+The queue adds 768 flops of held words and their multiplexers. Against the
+netlist of releases 1.0 and 1.1 (``synth_stat.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - m4 (``36bf0ce``)
+     - m12
+   * - synthesized cells
+     - 45,657
+     - 48,468
+   * - flops
+     - 11,772
+     - 12,528
+   * - instances at detailed placement
+     - 49,870 (run p2)
+     - 52,302
+   * - utilization at detailed placement
+     - not recorded
+     - 52.4%
+
+A synthesis of ``4e1d2c3``, whose RTL differs from ``c4144a6`` in one
+comment of ``efu_expand.v`` with its line numbers kept, gave the same
+``efu.v`` and ``efu.sdc`` byte for byte.
+
+Tree and global route
+---------------------
+
+The stages up to the tree took 6 min (floorplan, grid, placement, scan and
+detailed placement), and the tree stage 716 s::
+
+    split 10 clock nets with 44 buffers
+    slow leaves, round 1: 19 drivers cloned
+    slow leaves, round 2: 4 drivers cloned
+    slow leaves, round 3: 2 drivers cloned
+    balanced with 13 root pads: core_clk 335.6 ps, axi_clk 338.6 ps
+
+``6_cts.txt`` on the placement estimate: ``core_clk`` 299.9 to 377.0 ps
+(spread 77.1 ps), port registers within 13.7 ps of the mean, setup WNS
++47.1 ps at SS and hold WNS -4.5 ps at FF. On the stage's closing global
+route the spread was 77.8 ps, with 10 register clock pins over 54 ps (worst
+60.6 ps).
+
+The route stage's first global route left no overflow. It cloned 13 more
+drivers and then read on the global route (``7_route.txt``)::
+
+    clock_pin_slew_ps worst 49.9 over_54 0 of 12544
+    latency_core_clk_slow_ps min 308.7 mean 355.3 max 449.7 registers 12435
+    port_window_core_clk_slow_ps 43.8 at ev_data[85]
+    setup_wns_slow_ps 34.6
+    hold_wns_fast_ps 8.0
+    hold_buffers 5320
+    cells 55691
+
+The hold repair of the stage added 2,205 buffers, most of them on scan paths
+into the walk registers (``u_expand.walk_header[*]/SI``, -49.7 ps before the
+repair), whose clock gate's branch was among the latest. The spread of
+141.0 ps is wider than run m10's 116.1 ps and is not yet explained.
+
+Detailed route
+--------------
+
+The detailed router (12 threads) reported 21,209, 5,653 and 4,488
+violations after its first three iterations, as runs m4 and m10 did, and
+then 189, 177, 108, 91, 84, 27 and 4. From the thirteenth iteration one
+marker stayed (metal spacing on M3), through iteration 20 at 14:22 and on.
+
+Each full iteration of the tail took about seven minutes, and the
+iterations between them (guides tiles, and from iteration 39 stubborn
+tiles) did not clear the marker either. The router runs to its 64th
+iteration while a marker stays, and at a fixed thread count a new run
+repeats the same tail.
+
+State at the stop
+-----------------
+
+The route stage was still in its detailed route, at iteration 46, at 15:26.
+
+Run m11, ``make signoff`` at ``d1ad6d0`` started ahead of the RTL changes,
+was stopped in its route stage so that m12 could take the router's lock; it
+is not recorded further.
+
+Not run or not read: the repair passes, the hold stage, the final views,
+the hand-off views, the sign-off command and the own checks on the mended
+block; the cause of the ``core_clk`` spread at the route stage's global
+route.

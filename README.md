@@ -8,8 +8,8 @@ per-queue sequence numbers on four credit-based 128-bit lanes. It keeps a
 reference count for each of 2,048 shared payloads and frees a payload when
 its last destination releases it. Software reaches the tables and counters
 over AXI4-Lite. The block is one flat level, `efu`, on ASAP7 at 0.85 GHz,
-with 53,957 placed cells and 16 SRAM macros after routing and repair (run
-m6), built from the yield-approved cell list.
+built from the yield-approved cell list. The block of release 1.1 has
+53,957 placed cells and 16 SRAM macros after routing and repair (run m6).
 
 ![Routed layout of the final block of run m3: SRAM macros with their names, pin bands, logic and routing on M2 to M7](runs/efu_routed.png)
 
@@ -38,23 +38,40 @@ are those of run m4, whose inputs are unchanged. One flow target is missed
 with every limit met (clock-pin slew, below), and stands in
 `signoff/pending`. Check out the tag to build release 1.1.
 
-The head of main changes the clock leaves and has not been signed off.
-The tree builder's dummy loads are left out, and every leaf net with a
-register clock pin over 50 ps of slew at SS on the global route gets a
-copy of its driving buffer, at the tree stage and again at the route stage
-(see `runs/x1-x6-clock-leaves.rst`). Run m8, `make signoff` from a clean
-checkout at `cb62ff3`, stopped in the route stage, and runs m9 and m10
-went on in its build (see `runs/m8-m10-leaf-clones.rst`). On the
-extraction of run m10's detailed route, before the repair passes, every
-clock pin was within 54 ps at SS (worst 49.4 ps). Release 1.2 is not
-built.
+The head of main is not signed off. It mends three defects of the RTL of
+releases 1.0 and 1.1, each with a bench case that fails without its mend:
+
+- Multicasts were taken at one per four cycles, and those of fan-out 0 at
+  one per two, and a unicast or vector behind a multicast waited for its
+  walk. Expansion now queues the taken words in order, and takes
+  multicasts to groups of up to two queues, multicasts of fan-out 0 and
+  mixes of them with unicasts one per cycle (run `multicast_rate`).
+- An AXI reset alone during a `COUNT` read that waited for its bank made
+  the next access take the dropped read's answer: a read returned the
+  wrong register, and a write was answered OKAY without taking effect
+  (run `reset_axi`).
+- An AXI reset alone between the edge that raised the write readies and
+  the handshake edge wrote what a reset master showed after its valids
+  fell (run `reset_axi`).
+
+The head also carries the clock-leaf change of runs x1 to x6 and m8 to m10,
+which has not been through the repair passes. Run m12, `make signoff` from
+a clean checkout at `c4144a6`, routed the mended block globally with no
+overflow and every register clock pin within 54 ps at SS (worst 49.9 ps on
+the global route), but its detailed route kept one marker from its
+thirteenth iteration on, and the run had not left the route stage when the
+work stopped (see `runs/m12-rtl-mends.rst`). No block with the mends has
+been through sign-off, and release 1.2 is not built. The block is built by
+the flow's stages alone: no ECO script or metal patch lies outside them.
 
 ## Targets
 
-Each figure names its run: m6 is the block of release 1.1, whose sign-off
-figures are those of `runs/signoff.csv`, and m4 is `make signoff` from a
-clean checkout at `36bf0ce`, whose stages up to the second repair pass m6
-shares. Sign-off read every figure of m6 equal to m4's but hold at FF.
+Each figure names its run. The layout figures are those of release 1.1:
+m6 is its block, whose sign-off figures are those of `runs/signoff.csv`,
+and m4 is `make signoff` from a clean checkout at `36bf0ce`, whose stages
+up to the second repair pass m6 shares. Sign-off read every figure of m6
+equal to m4's but hold at FF. The bench figures are the head's, read by
+`signoff run --only lock,design,bench,coverage,mutants` at `761803f`.
 Timing and power near the SRAMs are estimates, because their Liberty is
 typical only.
 
@@ -69,11 +86,12 @@ typical only.
 | slew at every pin | <= 320 ps | 0 pins over, worst 303.4 ps at SS | sign-off, run m6 |
 | router markers | none | 0 after both routes (run m4), sign-off's routing and drc passed | run m6 |
 | die area | <= 28,500 um2 | 250.56 x 113.40 um, 28,413.5 um2, 56.2% utilization | sign-off, run m6 |
-| unicast latency, pin to pin | <= 11 cycles | 8 | bench `workload`, sign-off |
-| sustained enqueue rate | >= 1.0 per cycle | 1.000 | bench `workload`, sign-off |
-| 32-destination multicast | <= 8 cycles | 8.00 | bench `workload`, sign-off |
-| rate under credit stalls | reported | 0.757 at `STAGE_DEPTH` 12 | bench `credit_stall`, sign-off |
-| coverage and mutants | lines and branches >= 90% | 100%, 100%, mutants 100% | sign-off, run m6 |
+| unicast latency, pin to pin | <= 11 cycles | 8 | bench `workload`, head |
+| sustained enqueue rate | >= 1.0 per cycle | 1.000 | bench `workload`, head |
+| one-queue multicasts mixed with unicasts | >= 1.0 per cycle | 1.000 (release 1.1: 0.337) | bench `multicast_rate`, head |
+| 32-destination multicast | <= 8 cycles | 8.00 | bench `workload`, head |
+| rate under credit stalls | reported | 0.755 at seed 1, `STAGE_DEPTH` 12 (seeds 1 to 8: 0.726 to 0.793, mean 0.763) | bench `credit_stall`, head |
+| coverage and mutants | lines and branches >= 90% | 100%, 100%, mutants 100% (default draw) | sign-off, head |
 | static IR drop | <= 3% per rail | 2.10% VDD, 2.36% VSS | sign-off, run m6 |
 | power at SS | reported | 108.8 mW, of which macros 98.6 (estimate) | sign-off, run m6 |
 | SLVT share | <= 28% of instances | 8.13% of 53,957 cells | own check, run m6 |
@@ -137,8 +155,7 @@ packages. It runs the self-tests of the project's own checks, `signoff run
 signoff/efu.toml --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement, the cell-list and SLVT checks on the synthesized
 netlist, the floorplan check, and `signoff run --early` on the stitched
-database. It took 19 minutes on this machine beside other runs, at
-`5c4c113`.
+database. It took 11 minutes on this machine, at `ea8c4e3`.
 
 `build/` may be a link to a folder outside the checkout. Every result is
 rebuilt from the committed files.
@@ -187,8 +204,16 @@ reset, power and test the block and how to use these views.
 - Release 1.1 was signed off on the build of run m4 from the second repair
   pass's extraction on. No `make signoff` from a clean checkout at its
   commit is recorded here.
-- The head of main has not been through a complete `make signoff` (runs m8
-  to m10), so its block has no sign-off figure.
+- Releases 1.0 and 1.1 carry the three RTL defects that the head mends
+  (see Status).
+- The head of main has not been through a complete `make signoff`, so its
+  block has no sign-off figure. Run m12's detailed route of the mended
+  block kept one marker (metal spacing on M3) from its thirteenth iteration
+  on, at about seven minutes a full iteration, through iteration 46 and on.
+  Its global route read a `core_clk` spread of 141.0 ps at SS, against 77.8
+  ps on the tree stage's global route, and 5,320 hold buffers. The cause of
+  the spread is not read; the route stage's clones, which load their parent
+  nets, are the first suspect.
 - Clock-pin slew after routing is 57.6 ps at TT (run m6), within the 60 ps
   limit but over the 54 ps that the tree stage holds on its estimate. The
   50 pins over the target lie on eight leaf nets, and seven of them are 56
