@@ -89,6 +89,14 @@ check-floorplan-selftest: $(PNR_DIR)/5_dplace.odb
 PNR_ROUTE_THREADS ?= 12
 export PNR_ROUTE_THREADS
 
+# Stop the detailed router at its 20th iteration
+# Run m12's route held one metal-spacing marker on M3 from iteration 13
+# to past iteration 46, over three hours, and a fixed thread count repeats
+# such a tail. A marker left at the cap is counted in the stage's report,
+# and each repair pass routes in detail again.
+PNR_ROUTE_END_ITER ?= 20
+export PNR_ROUTE_END_ITER
+
 # Hold one router at a time on the machine
 # A detailed route peaks near 28 GB, so two of them, from any two checkouts,
 # exceed the memory. A stage that routes in detail takes this lock and

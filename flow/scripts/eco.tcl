@@ -380,7 +380,7 @@ if {[dict size $reroute] > 0} {
   set_thread_count $::env(PNR_ROUTE_THREADS)
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $pnr_dir/reports/${eco_output}_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $pnr_dir/reports/${eco_output}_drc.rpt -verbose 1 -droute_end_iter $::env(PNR_ROUTE_END_ITER)} message]
     set router_log [utl::teeStringEnd]
     if {!$failed} {
       break

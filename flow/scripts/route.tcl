@@ -157,7 +157,7 @@ if {$antenna_nets > 0} {
 # Route in detail
 set_thread_count $::env(PNR_ROUTE_THREADS)
 utl::teeStringBegin
-detailed_route -output_drc $pnr_dir/reports/7_route_drc.rpt -verbose 1
+detailed_route -output_drc $pnr_dir/reports/7_route_drc.rpt -verbose 1 -droute_end_iter $::env(PNR_ROUTE_END_ITER)
 set router_log [utl::teeStringEnd]
 set_thread_count $::env(PNR_THREADS)
 
