@@ -143,14 +143,20 @@ marker stayed (metal spacing on M3), through iteration 20 at 14:22 and on.
 
 Each full iteration of the tail took about seven minutes, and the
 iterations between them (guides tiles, and from iteration 39 stubborn
-tiles) did not clear the marker either. The router runs to its 64th
-iteration while a marker stays, and at a fixed thread count a new run
-repeats the same tail.
+tiles, which took up to 13 minutes) did not clear the marker either. The
+router runs to its 64th iteration while a marker stays, and at a fixed
+thread count a new run repeats the same tail. The flow therefore now stops
+the router at its 20th iteration in the route stage and in each repair
+pass (``PNR_ROUTE_END_ITER``), counts a marker left there in the stage
+report and lets the repair passes route again. Run m12 ran without the cap,
+and no route has run with it yet. Where the marker lies is not known,
+because the router writes its report only at its end.
 
 State at the stop
 -----------------
 
-The route stage was still in its detailed route, at iteration 46, at 15:26.
+The route stage was still in its detailed route, in iteration 46, at 15:37,
+and the run stopped with the work, so no stage after the tree was saved.
 
 Run m11, ``make signoff`` at ``d1ad6d0`` started ahead of the RTL changes,
 was stopped in its route stage so that m12 could take the router's lock; it

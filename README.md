@@ -134,7 +134,7 @@ sign-off. `make model` also needs rumur (Debian package `rumur`).
 | `make bench` | every testbench run |
 | `make model` | both Murphi models (outside CI) |
 | `make check-floorplan` | the placed design against the floorplan and scan plan |
-| `make cts`, `make route` | the clock tree and routing stages |
+| `make cts`, `make route` | the clock tree and routing stages; the detailed router stops at its 20th iteration (`PNR_ROUTE_END_ITER`) |
 | `make eco` | repair on the routed database in two passes, each on the extraction of the route before it: port buffers, the end of each scan chain, slew, setup and hold, with only the changed nets routed again |
 | `make hold` | the hold stage: register paths under the hold target at FF slowed by swapping a cell to a slower flavour of the same drawing, with no route |
 | `make probe-targets` | the register paths under the hold target at FF, and the clock pins over the slew target at SS with their nets' wire by layer, on the final block |
@@ -213,7 +213,8 @@ reset, power and test the block and how to use these views.
   Its global route read a `core_clk` spread of 141.0 ps at SS, against 77.8
   ps on the tree stage's global route, and 5,320 hold buffers. The cause of
   the spread is not read; the route stage's clones, which load their parent
-  nets, are the first suspect.
+  nets, are the first suspect. The flow now stops the detailed router at its
+  20th iteration (`PNR_ROUTE_END_ITER`), which no route has run with yet.
 - Clock-pin slew after routing is 57.6 ps at TT (run m6), within the 60 ps
   limit but over the 54 ps that the tree stage holds on its estimate. The
   50 pins over the target lie on eight leaf nets, and seven of them are 56
