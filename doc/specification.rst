@@ -388,7 +388,9 @@ each side, and every other cell is locked. The pass stops if legalization
 moves any cell outside the repair. Only the nets of the changed cells, of
 the rewired chains and of the router's last markers lose their wires and are
 routed again, so the clock nets and every other wire keep the route that the
-pass timed.
+pass timed. The detailed router stops at its 20th iteration in the route
+stage and in each pass, so a marker that it cannot clear is handed to the
+next pass with its nets rather than held through 64 iterations.
 
 The detailed router works in windows of 7 global-routing cells (3.99 um),
 at offsets of 0, -2 and -5 cells in its first three iterations, which it
