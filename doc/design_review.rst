@@ -436,8 +436,9 @@ cycle of each unit's access.
        above the plan's 50,000 placed cells once the tree and repair are
        added.
      - low
-     - Accepted. The block is routed and signed off at this size.
-     - run m12
+     - Accepted. The block placed 52,302 instances at 52.4% utilization
+       and routed globally with no overflow.
+     - run m12 (detailed placement and global route)
    * - E6
      - The interface said that a walk uses the directory entry as read at
        its start. It is read when the multicast is taken, which can be long
