@@ -130,8 +130,33 @@ drivers and then read on the global route (``7_route.txt``)::
 
 The hold repair of the stage added 2,205 buffers, most of them on scan paths
 into the walk registers (``u_expand.walk_header[*]/SI``, -49.7 ps before the
-repair), whose clock gate's branch was among the latest. The spread of
-141.0 ps is wider than run m10's 116.1 ps and is not yet explained.
+repair), whose clock gate's branch was the latest. The spread of 141.0 ps
+is wider than run m10's 116.1 ps. A probe session outside the repository
+repeated the route stage up to its clones on a copy of ``6_cts.odb`` and
+listed the latest register clock pins on the global route's parasitics at
+SS. They are the walk registers (``u_expand.walk_data[*]``,
+``walk_header[*]``), at 449.7 ps both before and after the stage's 13
+clones, so the clones are not the cause. Their clock path at SS, late
+arrival::
+
+     32.80   91.04 ^ clkbuf_1_0_0_core_clk/Y (BUFx12_ASAP7_75t_SL)
+    101.27  192.30 ^ clkbuf_leaf_26_core_clk/Y (BUFx8_ASAP7_75t_SL)
+     57.27  249.58 ^ clock_pad_1285965/Y (BUFx4_ASAP7_75t_SL)
+     23.07  272.65 ^ clock_pad_1295966/Y (BUFx4_ASAP7_75t_SL)
+     24.32  296.97 ^ clock_pad_3846221/Y (BUFx4_ASAP7_75t_SL)
+     22.41  319.37 ^ u_expand.u_walk_gate.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+     30.39  349.76 ^ clkbuf_0_u_expand.u_walk_gate.gated_clk/Y (BUFx12_ASAP7_75t_SL)
+     52.62  402.38 ^ clkbuf_1_0_0_u_expand.u_walk_gate.gated_clk/Y (BUFx12_ASAP7_75t_SL)
+     28.83  431.21 ^ clkbuf_3_3_0_u_expand.u_walk_gate.gated_clk/Y (BUFx12_ASAP7_75t_SL)
+     45.54  476.75 ^ clock_split_75784/Y (BUFx4_ASAP7_75t_SL)
+      1.83  478.58 ^ u_expand.walk_data[7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The walk gate's 102 registers hang on a tree of three levels with a split below it,
+behind three balance pads that the tree stage set on its placement
+estimate, and the leaf above the pads takes 101 ps on the global route.
+The tree stage's closing global route read this clock's latest pin at
+389.6 ps; why the route stage's global route reads 60 ps more on the same
+branch is not read.
 
 Detailed route
 --------------
@@ -164,5 +189,5 @@ is not recorded further.
 
 Not run or not read: the repair passes, the hold stage, the final views,
 the hand-off views, the sign-off command and the own checks on the mended
-block; the cause of the ``core_clk`` spread at the route stage's global
-route.
+block; why the walk gate's branch reads 60 ps later on the route stage's
+global route than on the tree stage's.

@@ -211,9 +211,10 @@ reset, power and test the block and how to use these views.
   block kept one marker (metal spacing on M3) from its thirteenth iteration
   on, at about seven minutes a full iteration, through iteration 46 and on.
   Its global route read a `core_clk` spread of 141.0 ps at SS, against 77.8
-  ps on the tree stage's global route, and 5,320 hold buffers. The cause of
-  the spread is not read; the route stage's clones, which load their parent
-  nets, are the first suspect. The flow now stops the detailed router at its
+  ps on the tree stage's global route, and 5,320 hold buffers. The latest
+  pins are the walk registers, at 449.7 ps, behind three balance pads and a
+  three-level tree under their clock gate, both before and after the route
+  stage's clones. The flow now stops the detailed router at its
   20th iteration (`PNR_ROUTE_END_ITER`), which no route has run with yet.
 - Clock-pin slew after routing is 57.6 ps at TT (run m6), within the 60 ps
   limit but over the 54 ps that the tree stage holds on its estimate. The
