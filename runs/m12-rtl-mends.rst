@@ -151,9 +151,10 @@ arrival::
      45.54  476.75 ^ clock_split_75784/Y (BUFx4_ASAP7_75t_SL)
       1.83  478.58 ^ u_expand.walk_data[7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
 
-The walk gate's 102 registers hang on a tree of three levels with a split below it,
-behind three balance pads that the tree stage set on its placement
-estimate, and the leaf above the pads takes 101 ps on the global route.
+The walk gate's 102 registers hang on a tree of three levels with a split
+below it, behind three balance pads that the tree stage set on its
+placement estimate, and the leaf above the pads takes 101 ps on the global
+route.
 The tree stage's closing global route read this clock's latest pin at
 389.6 ps; why the route stage's global route reads 60 ps more on the same
 branch is not read.
@@ -162,9 +163,10 @@ Detailed route
 --------------
 
 The detailed router (12 threads) reported 21,209, 5,653 and 4,488
-violations after its first three iterations, as runs m4 and m10 did, and
-then 189, 177, 108, 91, 84, 27 and 4. From the thirteenth iteration one
-marker stayed (metal spacing on M3), through iteration 20 at 14:22 and on.
+violations after its first three iterations, near run m4's 26,034, 4,886
+and 3,906, and then 189, 177, 108, 91, 84, 27 and 4 in later ones. From the
+thirteenth iteration one marker stayed (metal spacing on M3), through
+iteration 53 at 16:05.
 
 Each full iteration of the tail took about seven minutes, and the
 iterations between them (guides tiles, and from iteration 39 stubborn
@@ -180,7 +182,7 @@ because the router writes its report only at its end.
 State at the stop
 -----------------
 
-The route stage was still in its detailed route, in iteration 46, at 15:37,
+The route stage was still in its detailed route, in iteration 53, at 16:05,
 and the run stopped with the work, so no stage after the tree was saved.
 
 Run m11, ``make signoff`` at ``d1ad6d0`` started ahead of the RTL changes,

@@ -333,12 +333,12 @@ estimate, because their Liberty is typical only (derated by 10%).
      - 51,714 cells (global route)
    * - m12
      - ``c4144a6`` (RTL mends), clean checkout
-     - detailed route, one marker from iteration 13 to 46, stopped with the work
+     - detailed route, one marker from iteration 13 to 53, stopped with the work
      - +34.6 (global route)
      - 0
      - +8.0 (FF, global route)
      - 0 (global route)
-     - 1 (detailed route, iterations 13 to 46)
+     - 1 (detailed route, iterations 13 to 53)
      - not read
      - 55,691 cells (global route)
 

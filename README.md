@@ -209,7 +209,7 @@ reset, power and test the block and how to use these views.
 - The head of main has not been through a complete `make signoff`, so its
   block has no sign-off figure. Run m12's detailed route of the mended
   block kept one marker (metal spacing on M3) from its thirteenth iteration
-  on, at about seven minutes a full iteration, through iteration 46 and on.
+  on, at about seven minutes a full iteration, through iteration 53.
   Its global route read a `core_clk` spread of 141.0 ps at SS, against 77.8
   ps on the tree stage's global route, and 5,320 hold buffers. The latest
   pins are the walk registers, at 449.7 ps, behind three balance pads and a
