@@ -128,9 +128,9 @@ drivers and then read on the global route (``7_route.txt``)::
     hold_buffers 5320
     cells 55691
 
-The hold repair of the stage added 2,205 buffers, most of them on scan paths
-into the walk registers (``u_expand.walk_header[*]/SI``, -49.7 ps before the
-repair), whose clock gate's branch was the latest. The spread of 141.0 ps
+The hold repair of the stage added 2,205 buffers. Its worst endpoints were
+scan paths into the walk registers (``u_expand.walk_header[*]/SI``, -49.7 ps
+before the repair), whose clock gate's branch was the latest. The spread of 141.0 ps
 is wider than run m10's 116.1 ps. A probe session outside the repository
 repeated the route stage up to its clones on a copy of ``6_cts.odb`` and
 listed the latest register clock pins on the global route's parasitics at
