@@ -279,18 +279,47 @@ if {$moved_others > 0} {
 # Collect the nets to route again
 # Those of the last markers of the route read here, every net on a cell that
 # was added, resized or moved, and the nets of the rewired scan chains.
+#
+# A marker between a supply wire and a net with a non-default rule (the
+# tree's double spacing) that the route could not clear is kept by the
+# rule: run m12 kept one between a gated clock's root net and a VDD via
+# stack, 33 nm apart on M3 where the rule asks 36 and the layer 18, for 20
+# iterations of the route stage and 20 of the first repair pass. Such a net
+# loses its rule before it is routed again, and the stage report names it.
 set reroute [dict create]
+set released_rules {}
 set stream [open $pnr_dir/reports/${eco_input}_drc.rpt]
 foreach line [split [read $stream] "\n"] {
+  set marker_nets {}
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
     set net [$block findNet $name]
     if {$net == "NULL"} {
       error "marker names net $name, which the database does not hold"
     }
-    dict set reroute $name $net
+    lappend marker_nets $net
+  }
+  set supply 0
+  foreach net $marker_nets {
+    if {[$net isSpecial]} {
+      set supply 1
+    }
+  }
+  foreach net $marker_nets {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set reroute [$net getName] $net
+    set rule [$net getNonDefaultRule]
+    if {$supply && $rule != "NULL"} {
+      lappend released_rules "[$net getName] [$rule getName]"
+      $net setNonDefaultRule NULL
+    }
   }
 }
 close $stream
+foreach entry $released_rules {
+  puts "non-default rule taken off: $entry"
+}
 dict for {name flag} $changed {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -465,6 +494,10 @@ puts $stream "moved_other_cells $moved_others"
 puts $stream "rerouted_nets [dict size $reroute]"
 puts $stream "rerouted_clock_nets $clock_nets"
 puts $stream "access_retries [llength $access_retries]"
+puts $stream "released_rules [llength $released_rules]"
+foreach entry $released_rules {
+  puts $stream "released_rule $entry"
+}
 puts $stream "edge_nets $edge_nets"
 puts $stream "edge_clock_nets $edge_clock_nets"
 puts $stream "signal_nets_routed_again $signal_reroute"
