@@ -141,6 +141,20 @@ while {($margin + $rows * $row_height) % [um 0.048] != 0} {
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {($cell_area + $scan_area + $macro_area) / $utilization / $core_height}]
 set core_width [expr {int(ceil($core_width / $site_width)) * $site_width}]
+
+# Hold the die to the outline
+# The outline was fixed with the netlist of the RTL freeze. A larger netlist
+# keeps the outline and starts at a higher utilization.
+set die_height [expr {$core_height + 2 * $margin}]
+set width_limit [expr {$::env(PNR_DIE_AREA_MAX) * $dbu * $dbu / $die_height - 2 * $margin}]
+set width_limit [expr {int(floor($width_limit / $site_width)) * $site_width}]
+if {$core_width > $width_limit} {
+  puts [format "core width %.3f um held to %.3f um by the die area of %s um2" \
+    [expr {double($core_width) / $dbu}] [expr {double($width_limit) / $dbu}] $::env(PNR_DIE_AREA_MAX)]
+  set core_width $width_limit
+}
+puts [format "starting utilization %.2f%%" \
+  [expr {100.0 * ($cell_area + $scan_area + $macro_area) / $core_width / $core_height}]]
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$margin + $core_width}]
