@@ -23,9 +23,10 @@ Placement and pins
 The block is a rectangle of about 2:1 with its long side south. The
 floorplan stage derives the width from the synthesized netlist at 52%
 starting utilization, and the height from the list macros and the south
-band. The outline therefore follows the netlist, and you take it from the
-abstract's ``SIZE``. The outline of the latest runs is in the table under
-Figures of the block, and the die area is held to at most 28,500 um2.
+band. It holds the die area to at most 28,500 um2, so a larger netlist
+starts at a higher utilization in the same outline. You take the outline
+from the abstract's ``SIZE``. The outline of the latest release is in the
+table under Figures of the block.
 
 Signal pins stand on the north and south edges only. In run m4
 each is an M5 shape of 0.024 x 0.192 um at the die edge, on the M5 track

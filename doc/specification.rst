@@ -275,7 +275,9 @@ utilization of the standard cells (scan flops counted) and macros over the
 core. The floorplan script derives it from the synthesized netlist. At
 ``STAGE_DEPTH`` 12 the cells take 6,665 um2, the swap to scan flops adds
 860 um2 and the macros take 6,882 um2, so the core is 249.1 x 111.2 um and
-the die 251.3 x 113.4 um (run p2).
+the die 251.3 x 113.4 um (run p2). That die is the outline, 28,500 um2 at
+most, and the floorplan script holds the width to it. The expansion queue
+added since (run m12) raises the starting utilization in it to 53.5%.
 
 ::
 

@@ -162,34 +162,136 @@ branch is not read.
 Detailed route
 --------------
 
-The detailed router (12 threads) reported 21,209, 5,653 and 4,488
-violations after its first three iterations, near run m4's 26,034, 4,886
-and 3,906, and then 189, 177, 108, 91, 84, 27 and 4 in later ones. From the
-thirteenth iteration one marker stayed (metal spacing on M3), through
-iteration 53 at 16:05.
+Run m12 first ran at ``c4144a6`` with no cap on the router's iterations:
+it reported 21,209, 5,653 and 4,488 violations after its first three
+iterations, near run m4's 26,034, 4,886 and 3,906, and then 189, 177, 108,
+91, 84, 27 and 4 in later ones. From the thirteenth iteration one marker
+stayed (metal spacing on M3), through iteration 53, about seven minutes a
+full iteration, when the work stopped. That route was lost with it. The
+flow then stopped the router at its 20th iteration in the route stage and
+in each repair pass (``PNR_ROUTE_END_ITER``, ``266e448``).
 
-Each full iteration of the tail took about seven minutes, and the
-iterations between them (guides tiles, and from iteration 39 stubborn
-tiles, which took up to 13 minutes) did not clear the marker either. The
-router runs to its 64th iteration while a marker stays, and at a fixed
-thread count a new run repeats the same tail. The flow therefore now stops
-the router at its 20th iteration in the route stage and in each repair
-pass (``PNR_ROUTE_END_ITER``), counts a marker left there in the stage
-report and lets the repair passes route again. Run m12 ran without the cap,
-and no route has run with it yet. Where the marker lies is not known,
-because the router writes its report only at its end.
+The run went on in the same clone, brought to ``16a4486`` (the cap; the
+RTL differs from ``c4144a6`` in one comment, and its synthesis gives the
+same netlist, so ``efu_expand.v`` kept a date older than ``efu.v`` and
+synthesis was not run again). Make started again at the route stage from
+the saved ``6_cts.odb``. Its global route and repair read the same
+figures as above. The detailed router (12 threads) reported 30,302, 6,367
+and 5,114 violations after its first three iterations, then 535 down to 4
+by its twelfth, and kept one marker from its thirteenth to its last. The stage took 9,567 s.
+Its report (``7_route_drc.rpt``) places the marker::
 
-State at the stop
------------------
+    violation type: Metal Spacing
+        srcs: net:u_lane0.g_stage\[2\].entry_clk net:VDD
+        bbox = (93.2940, 16.9930) - (93.3270, 17.0270) on Layer M3
 
-The route stage was still in its detailed route, in iteration 53, at 16:05,
-and the run stopped with the work, so no stage after the tree was saved.
+The net is the gated clock of stage 2 of lane 0, from its clock gate to
+the first buffer of its subtree, about 1.5 um long, and carries the tree's
+non-default rule ``CTS_NDR_66`` (M3: width 18 nm, spacing 36 nm). The
+other shape is the M3 landing of the VDD via stack under the M5 strap at
+x = 93.31 to 93.43 um, on the row edge at y = 17.01 um. The two lie 33 nm
+apart: over the layer's spacing of 18 nm, under the rule's 36 nm.
+
+Repair passes
+-------------
+
+The first repair pass (``7_eco``, 4,805 s) read the route's extraction at
+setup -6.9 ps at SS and hold -11.2 ps at FF with 42 slew misses, and
+repaired on its estimate to setup +21.7 ps and hold +8.0 ps at FF: 14
+buffers for slew, 12 cells swapped to a faster flavour and one buffer for
+setup, and 229 hold buffers. It routed 628 nets again, among them the
+marker's net and 120 nets with a pin on a worker's edge. The router
+reported 3,071, 1,006, 911, 42, 16 and 15 violations after its first six
+iterations and then kept the same marker to its last.
+
+The pass stage then takes the non-default rule off a net whose marker
+with a supply wire the route kept (``0e58b63``, ``flow/scripts/eco.tcl``);
+the stage report names each net released. The clone was brought to
+``0e58b63`` while the first pass was still routing, so the first pass ran
+with the script of ``16a4486`` and the second with that of ``0e58b63``. A
+build from a clean checkout at ``0e58b63`` would take the rule off in the
+first pass already, since the route stage leaves the same marker; that
+build has not been run.
+
+The second pass (``7_eco2``, 2,879 s) read the first pass's extraction at
+setup +21.9 ps at SS and hold +7.4 ps at FF (scan enable free) with no
+slew miss, so it repaired nothing. It took the rule off the one net and
+routed it again with the 80 nets that meet a pin on a worker's edge; the
+router reported 909, 507, 486, 16, 13 and 13 violations after its first
+six iterations and none after its seventh. The hold stage found no register path
+under the hold target at FF and swapped nothing.
+
+Final block and sign-off
+------------------------
+
+The final block (``8_final.txt``, own extraction) has 55,935 cells, 5,549
+of them hold buffers, 7.56% SLVT and no router marker::
+
+    latency_core_clk_slow_ps min 288.1 mean 328.9 max 412.1 registers 12435
+    port_window_core_clk_slow_ps 47.7 at scan_out[0]
+    setup_wns_slow_ps 22.4
+    hold_wns_slow_ps 23.0
+    hold_wns_fast_ps 7.1
+
+Make then wrote the GDS and the hand-off views and ran ``signoff run
+signoff/efu.toml --record``::
+
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail die_area_um2: 29338 (at most 28500)
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL efu (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every other check passed: setup +22.4 ps at SS, hold +23.0, +14.5 and
++7.1 ps at SS, TT and FF, clock-pin slew 50.0 ps at TT (limit 60), port
+skew 47.7 ps at SS (limit 58.8), routing and drc with no marker, IR drop
+1.99% on VDD and 2.11% on VSS, power 109.2 mW at SS (98.6 of it the
+macros' estimate), and every bench run, among them ``multicast_rate``.
+A second ``signoff run`` on the same block with its own ``--out``, started
+to read the figures early, also failed ``record``, because without
+``--record`` it compared them with release 1.1's.
+
+The floorplan sized the core from the netlist at 52% starting utilization,
+and the mends' queue made the netlist larger, so the die came out at
+258.71 x 113.40 um, 29,338 um2, over the outline of 28,500 um2 that the
+limits fix. The final utilization was 55.8%. The figures that the run wrote
+to ``runs/signoff.csv`` in its clone were not committed, so the record
+still holds release 1.1's.
+
+``efu_routed_m12.png`` is the final block, drawn by ``make image-routed``
+from its database and GDS in the run's clone.
+
+.. image:: efu_routed_m12.png
+
+Fix
+---
+
+The floorplan now holds the die to the outline (``8009c2c``,
+``PNR_DIE_AREA_MAX``). For the head's netlist it gives::
+
+    core width 256.554 um held to 249.156 um by the die area of 28500 um2
+    starting utilization 53.54%
+    die 251.316 x 113.400 um, core 249.156 x 111.240 um, aspect 2.22
+
+A run of the stages through detailed placement and the floorplan check in
+a scratch build, on m12's netlist, passed all 114 checks of the floorplan,
+with 53.93% utilization at detailed placement against the plan's 52% +- 2.
+Nothing after detailed placement has run in that outline.
+
+Stage times
+-----------
+
+The tree stage took 716 s, the route stage 9,567 s (2 h 39 min, most of
+it in the detailed route), the first repair pass 4,805 s, the second
+2,879 s, the hold stage 99 s and the final views 120 s, at 4 threads and
+12 in the detailed router. The sign-off command took 15 min 50 s with a
+second sign-off run beside it.
+
+Not run or not read
+-------------------
 
 Run m11, ``make signoff`` at ``d1ad6d0`` started ahead of the RTL changes,
 was stopped in its route stage so that m12 could take the router's lock; it
-is not recorded further.
-
-Not run or not read: the repair passes, the hold stage, the final views,
-the hand-off views, the sign-off command and the own checks on the mended
-block; why the walk gate's branch reads 60 ps later on the route stage's
-global route than on the tree stage's.
+is not recorded further. Not run: a build at ``0e58b63`` or later from a
+clean checkout, the layout in the held outline past detailed placement,
+and the release bars. Not read: why the walk gate's branch reads 60 ps
+later on the route stage's global route than on the tree stage's.

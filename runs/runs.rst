@@ -332,15 +332,15 @@ estimate, because their Liberty is typical only (derated by 10%).
      - not read
      - 51,714 cells (global route)
    * - m12
-     - ``c4144a6`` (RTL mends), clean checkout
-     - detailed route, one marker from iteration 13 to 53, stopped with the work
-     - +34.6 (global route)
+     - ``c4144a6`` (RTL mends), clean checkout; from the route stage on at ``16a4486``, second repair pass at ``0e58b63``
+     - sign-off: every check but ``goals`` (die 29,338 um2, over 28,500)
+     - +22.4 (sign-off)
      - 0
-     - +8.0 (FF, global route)
+     - +7.1 (FF, sign-off)
      - 0 (global route)
-     - 1 (detailed route, iterations 13 to 53)
-     - not read
-     - 55,691 cells (global route)
+     - 1 after the route stage and the first repair pass, 0 after the second
+     - 8,912 (sign-off)
+     - 55,935 cells (final)
 
 Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``c1-c3-clock-tree.rst``, ``r1-route.rst``, ``s1-signoff.rst``,

@@ -54,54 +54,57 @@ releases 1.0 and 1.1, each with a bench case that fails without its mend:
   the handshake edge wrote what a reset master showed after its valids
   fell (run `reset_axi`).
 
-The head also carries the clock-leaf change of runs x1 to x6 and m8 to m10,
-which has not been through the repair passes. Run m12, `make signoff` from
-a clean checkout at `c4144a6`, routed the mended block globally with no
-overflow and every register clock pin within 54 ps at SS (worst 49.9 ps on
-the global route), but its detailed route kept one marker from its
-thirteenth iteration on, and the run had not left the route stage when the
-work stopped (see `runs/m12-rtl-mends.rst`). No block with the mends has
-been through sign-off, and release 1.2 is not built. The block is built by
-the flow's stages alone: no ECO script or metal patch lies outside them.
+The head also carries the clock-leaf change of runs x1 to x6 and m8 to m10.
+Run m12, `make signoff` from a clean checkout at `c4144a6`, continued in
+the same clone at `16a4486` from its saved tree stage and with the
+second repair pass at `0e58b63`, laid out the mended block to the end (see
+`runs/m12-rtl-mends.rst`). The sign-off command passed 28 checks and failed
+one, `goals`, because the die came out at 258.71 x 113.40 um (29,338 um2),
+over the outline of 28,500 um2. The own checks passed. The floorplan sized the die from the netlist at 52%
+starting utilization, and the mends' 768 queue flops widened it. The flow
+now holds the die to the outline (`PNR_DIE_AREA_MAX`), which gives 251.32
+x 113.40 um at 53.5% starting utilization for the head's netlist. No block
+has been laid out in that outline yet, so the head is not signed off and
+release 1.2 is not built. The block is built by the flow's stages alone:
+no ECO script or metal patch lies outside them.
 
 ## Targets
 
-Each figure names its run. The layout figures are those of release 1.1:
-m6 is its block, whose sign-off figures are those of `runs/signoff.csv`,
-and m4 is `make signoff` from a clean checkout at `36bf0ce`, whose stages
-up to the second repair pass m6 shares. Sign-off read every figure of m6
-equal to m4's but hold at FF. The bench figures are the head's, read by
-`signoff run --only lock,design,bench,coverage,mutants` at `761803f`.
-Timing and power near the SRAMs are estimates, because their Liberty is
-typical only.
+Each figure names its run. The layout figures are those of run m12, the
+block of the mended RTL, whose die was over the outline (see Status), with
+release 1.1's (run m6) where they differ in kind. Sign-off's figures of m12
+come from `signoff run signoff/efu.toml --record` in `make signoff`. The
+bench figures are the head's, which sign-off's bench runs of m12 read
+equal. Timing and power near the SRAMs are estimates, because their
+Liberty is typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.176 ns, slack >= 0 | +14.0 ps | sign-off, run m6 |
-| hold at SS, TT and FF | slack >= 0 | +22.5, +12.5, +5.8 ps | sign-off, run m6 |
-| flow targets: setup >= +10 ps, hold >= +5 ps | specification, Margins | both met | run m6 |
-| port registers within 5% of the mean clock arrival | 58.8 ps | 39.8 ps at SS | sign-off, run m6 |
-| clock-pin slew | <= 60 ps at TT (flow target 54 ps) | 57.6 ps, over the flow target | sign-off, run m6 |
-| clock insertion delay, `core_clk` at SS | reported | 290.1 to 438.6 ps, mean 329.8, routed | run m6 (own extraction) |
-| slew at every pin | <= 320 ps | 0 pins over, worst 303.4 ps at SS | sign-off, run m6 |
-| router markers | none | 0 after both routes (run m4), sign-off's routing and drc passed | run m6 |
-| die area | <= 28,500 um2 | 250.56 x 113.40 um, 28,413.5 um2, 56.2% utilization | sign-off, run m6 |
+| core clock, setup at SS with OCV | 1.176 ns, slack >= 0 | +22.4 ps (release 1.1: +14.0) | sign-off, run m12 |
+| hold at SS, TT and FF | slack >= 0 | +23.0, +14.5, +7.1 ps | sign-off, run m12 |
+| flow targets: setup >= +10 ps, hold >= +5 ps | specification, Margins | both met | run m12 |
+| port registers within 5% of the mean clock arrival | 58.8 ps | 47.7 ps at SS | sign-off, run m12 |
+| clock-pin slew | <= 60 ps at TT (flow target 54 ps) | 50.0 ps at TT; 1 pin over 54 ps at SS (release 1.1: 57.6 ps at TT) | sign-off and `make probe-targets`, run m12 |
+| clock insertion delay, `core_clk` at SS | reported | 288.1 to 412.1 ps, mean 328.9, routed | run m12 (own extraction) |
+| slew at every pin | <= 320 ps | 0 pins over, worst 314.5 ps at SS | sign-off, run m12 |
+| router markers | none | 0 after the second repair pass, sign-off's routing and drc passed | run m12 |
+| die area | <= 28,500 um2 | 258.71 x 113.40 um, 29,338 um2, missed; the flow now gives 251.32 x 113.40 um, not routed (release 1.1: 28,413.5 um2) | sign-off, run m12; floorplan of `8009c2c` |
 | unicast latency, pin to pin | <= 11 cycles | 8 | bench `workload`, head |
 | sustained enqueue rate | >= 1.0 per cycle | 1.000 | bench `workload`, head |
 | one-queue multicasts mixed with unicasts | >= 1.0 per cycle | 1.000 (release 1.1: 0.337) | bench `multicast_rate`, head |
 | 32-destination multicast | <= 8 cycles | 8.00 | bench `workload`, head |
 | rate under credit stalls | reported | 0.755 at seed 1, `STAGE_DEPTH` 12 (seeds 1 to 8: 0.726 to 0.793, mean 0.763) | bench `credit_stall`, head |
-| coverage and mutants | lines and branches >= 90% | 100%, 100%, mutants 100% (default draw) | sign-off, head |
-| static IR drop | <= 3% per rail | 2.10% VDD, 2.36% VSS | sign-off, run m6 |
-| power at SS | reported | 108.8 mW, of which macros 98.6 (estimate) | sign-off, run m6 |
-| SLVT share | <= 28% of instances | 8.13% of 53,957 cells | own check, run m6 |
-| approved cell list | no cell off the list | none off the list in the final netlist | own check, run m6 |
-| south pin order | the queue manager's order | as planned, placed and in the abstract | own checks, run m6 |
+| coverage and mutants | lines and branches >= 90% | 100%, 100%, mutants 100% (default draw) | sign-off, run m12 |
+| static IR drop | <= 3% per rail | 1.99% VDD, 2.11% VSS | sign-off, run m12 |
+| power at SS | reported | 109.2 mW, of which macros 98.6 (estimate) | sign-off, run m12 |
+| SLVT share | <= 28% of instances | 7.56% of 55,935 cells | own report `8_final.txt`, run m12 |
+| approved cell list | no cell off the list | none off the list in the final netlist | own check, run m12 |
+| south pin order | the queue manager's order | as planned, placed and in the abstract | own checks, run m12 |
 
 The project's own checks (cell list and SLVT share, floorplan at placement
 and after routing, scan flush through all eight chains, four-state reset,
 the abstract and the timing models at SS, TT and FF) passed on the final
-netlist and database of run m6.
+netlist and database of run m12. Its die is the one figure that misses.
 
 ## Layout of the repository
 
@@ -197,28 +200,40 @@ reset, power and test the block and how to use these views.
 
 ## Known weaknesses
 
-- Hold at FF is +5.8 ps (run m6), 0.8 ps over the flow target. The hold
-  stage slows a path only through a slower flavour of a cell on it, so a
-  path whose launching flop and cells are all RVT would stay under the
-  target. It reports such paths, and none was left in run m6.
+- Hold at FF is +7.1 ps (run m12; release 1.1: +5.8), 2.1 ps over the flow
+  target. The hold stage slows a path only through a slower flavour of a
+  cell on it, so a path whose launching flop and cells are all RVT would
+  stay under the target. It reports such paths, and none was left in run
+  m12.
 - Release 1.1 was signed off on the build of run m4 from the second repair
   pass's extraction on. No `make signoff` from a clean checkout at its
   commit is recorded here.
 - Releases 1.0 and 1.1 carry the three RTL defects that the head mends
   (see Status).
-- The head of main has not been through a complete `make signoff`, so its
-  block has no sign-off figure. Run m12's detailed route of the mended
-  block kept one marker (metal spacing on M3) from its thirteenth iteration
-  on, at about seven minutes a full iteration, through iteration 53.
-  Its global route read a `core_clk` spread of 141.0 ps at SS, against 77.8
-  ps on the tree stage's global route, and 5,320 hold buffers. The latest
-  pins are the walk registers, at 449.7 ps, behind three balance pads and a
-  three-level tree under their clock gate, both before and after the route
-  stage's clones. The flow now stops the detailed router at its
-  20th iteration (`PNR_ROUTE_END_ITER`), which no route has run with yet.
-- Clock-pin slew after routing is 57.6 ps at TT (run m6), within the 60 ps
-  limit but over the 54 ps that the tree stage holds on its estimate. The
-  50 pins over the target lie on eight leaf nets, and seven of them are 56
+- The head is not signed off. Run m12 laid out the mended block in a die
+  of 29,338 um2, over the outline, and the flow's outline of 251.32 x
+  113.40 um has been run only through detailed placement, at 53.93%
+  utilization against the floorplan check's 52% +- 2, so the core has 0.07
+  points to spare for a larger netlist. The route and repairs in that
+  outline may need more than m12's.
+- Run m12's detailed route and first repair pass kept one marker between a
+  gated clock's root net, which carries the tree's double-spacing rule, and
+  a VDD via stack on M3, 33 nm apart. The second repair pass took the rule
+  off that net and routed it clean. Run m12's first pass ran before that
+  change (`0e58b63`), so a build from a clean checkout takes the rule off
+  one pass earlier than m12 did and has not been run. The route stage
+  takes 2 h 39 min and each repair pass that routes 48 to 80 min.
+- Run m12's route-stage global route read a `core_clk` spread of 141.0 ps
+  at SS, and its final block 124.0 ps (288.1 to 412.1 ps), with 5,549 hold
+  buffers. The latest pins on the global route are the walk registers,
+  behind three balance pads and a three-level tree under their clock gate,
+  and read 60 ps later there than on the tree stage's global route, for a
+  reason not read.
+- Clock-pin slew after routing was 57.6 ps at TT in release 1.1 (run m6),
+  within the 60 ps limit but over the 54 ps that the tree stage holds on
+  its estimate. Run m12 read 50.0 ps at TT, and one pin over 54 ps at SS,
+  on a 91.2 um net with 53% of its wire on M2 and M3. In run m6 the
+  50 pins over the target lay on eight leaf nets, and seven of them were 56
   to 90 um long with most of their wire on M2 and M3, while the tree
   estimates clock wire with M5's resistance (`make probe-targets`, run m6).
   The global router holds only the clock nets that drive no register to
@@ -229,16 +244,17 @@ reset, power and test the block and how to use these views.
   the parent net, whose slew no stage reads, and a gate lifted by the
   balance puts its clock pin on an upper net, which the router then treats
   as a leaf and routes on M2 and M3.
-- Clock insertion delay of `core_clk` spreads over 148.6 ps at SS after
-  routing (run m6, 290.1 to 438.6 ps), mainly from long nets below a few
-  gates and from the branch shifts of the upper tree, which the balance of
-  unit means does not see (`runs/m6-clock-cost.rst`). The head's tree
-  spreads over 88.6 ps on its estimate (run m8), with no routed figure.
+- Clock insertion delay of `core_clk` spread over 148.6 ps at SS after
+  routing in release 1.1 (run m6, 290.1 to 438.6 ps), mainly from long
+  nets below a few gates and from the branch shifts of the upper tree,
+  which the balance of unit means does not see
+  (`runs/m6-clock-cost.rst`).
 - The first repair pass lost 25.7 ps of setup between its estimate and its
   route (run m3), and the second pass recovered it by swapping 15 cells to
   SLVT. A larger loss would need a second repair route of about 90 minutes.
 - The repair route's first iterations sweep the whole block, so a repair of
-  a few hundred cells still costs about 90 minutes of detailed routing.
+  a few hundred cells still costs 80 minutes (run m12's first pass), and
+  one net with its neighbours 48.
 - Releases 1.0 and 1.1 hold one SDC for each mode (`efu_func.sdc`,
   `efu_shift.sdc`), whose port delays count from the mean register arrival
   at SS, so hold at the ports read from them at FF is optimistic on inputs
