@@ -341,6 +341,16 @@ estimate, because their Liberty is typical only (derated by 10%).
      - 1 after the route stage and the first repair pass, 0 after the second
      - 8,912 (sign-off)
      - 55,935 cells (final)
+   * - m13
+     - ``a678cc4`` (die held to the outline), clean checkout
+     - route stage's first global route, stopped with the work
+     - +53.7 (tree, estimate)
+     - 0
+     - +5.0 (FF, tree, estimate)
+     - 0 (global route)
+     - not routed
+     - 8,064 (detailed placement)
+     - 53,114 cells (tree)
 
 Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``c1-c3-clock-tree.rst``, ``r1-route.rst``, ``s1-signoff.rst``,
@@ -350,4 +360,4 @@ Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``a1-router-stops.rst``, ``m3-make-signoff-clean.rst``,
 ``m4-make-signoff-clean.rst``, ``m5-release-1.0.rst``, ``m6-hold-stage.rst``,
 ``m7-release-1.1.rst``, ``m6-clock-cost.rst``, ``x1-x6-clock-leaves.rst``, ``m8-m10-leaf-clones.rst``,
-``m12-rtl-mends.rst``.
+``m12-rtl-mends.rst``, ``m13-held-outline.rst``.

@@ -63,9 +63,12 @@ one, `goals`, because the die came out at 258.71 x 113.40 um (29,338 um2),
 over the outline of 28,500 um2. The own checks passed. The floorplan sized the die from the netlist at 52%
 starting utilization, and the mends' 768 queue flops widened it. The flow
 now holds the die to the outline (`PNR_DIE_AREA_MAX`), which gives 251.32
-x 113.40 um at 53.5% starting utilization for the head's netlist. No block
-has been laid out in that outline yet, so the head is not signed off and
-release 1.2 is not built. The block is built by the flow's stages alone:
+x 113.40 um at 53.5% starting utilization for the head's netlist. Run m13,
+`make signoff` from a clean checkout at `a678cc4`, reached the route
+stage's first global route in that outline with no overflow, and was
+stopped there (see `runs/m13-held-outline.rst`). No block has been routed
+in that outline, so the head is not signed off and release 1.2 is not
+built. The block is built by the flow's stages alone:
 no ECO script or metal patch lies outside them.
 
 ## Targets
