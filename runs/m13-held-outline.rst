@@ -22,6 +22,77 @@ estimate)::
     hold_buffers 3140
 
 The route stage's first global route left no overflow (``global route
-overflow 0``). The run was in the route stage's repair when the work
-stopped at 22:10, so its detailed route, repair passes and sign-off were
-not run. ``6_cts.odb`` is saved in the run's build.
+overflow 0``). The first session's work stopped at 22:10 in the route
+stage's repair.
+
+Route stage
+-----------
+
+In the next session make started again in the same clone, brought to
+``6de056e`` (records and documents only after ``a678cc4``), from the saved
+``6_cts.odb``, at 22:43. The route stage took 10,951 s. Its global route
+cloned 9 drivers of slow leaves and read (``7_route.txt``)::
+
+    clock_pin_slew_ps worst 49.2 over_54 0 of 12544
+    latency_core_clk_slow_ps min 285.6 mean 323.8 max 413.1 registers 12435
+    port_window_core_clk_slow_ps 42.4 at ev_data[229]
+    setup_wns_slow_ps 15.5
+    hold_wns_fast_ps 8.0
+    hold_buffers 4586
+    cells 54739
+
+The latest clock pins are again the walk registers, at 413.1 ps, as in run
+m12. The detailed router (12 threads) reported 29,808, 6,209 and 5,259
+violations after its first three iterations and kept one marker from its
+twelfth to its twentieth, the same kind as run m12's::
+
+    violation type: Metal Spacing
+        srcs: net:clknet_0_u_lane0.g_stage\[6\].entry_clk net:VDD
+        bbox = (87.9200, 16.9680) - (88.0240, 16.9980) on Layer M4
+
+Repair passes
+-------------
+
+The first repair pass (``7_eco``, 4,193 s) read the route's extraction at
+setup -19.7 ps at SS and hold +0.4 ps at FF with 34 slew misses. It
+inserted 8 buffers in 18 nets for slew, swapped 6 cells to a faster
+flavour and inserted 155 hold buffers, and read on its estimate setup
++13.5 ps at SS, hold +8.0 ps at FF and 23 slew misses. It took the rule
+``CTS_NDR_62`` off the marker's net (``released_rules 1``), routed 477
+nets again with 131 edge nets, and ended with no marker (the router
+reported 2,506, 831, 784, 45, 15, 11, 11 and 0 violations).
+
+The second pass (``7_eco2``) read the first pass's extraction at setup
++7.7 ps at SS, hold +23.5 ps at SS and +6.6 ps at FF, and 23 slew misses,
+so it repaired. Its ``repair_design`` found 11 slew violations and
+inserted no buffer and resized no cell; the estimate after it still had 23
+slew misses, with setup +15.0 ps at SS.
+
+Slew misses that the repair leaves
+----------------------------------
+
+A probe session outside the repository read ``7_eco.odb`` with its SPEF at
+both corners. The 23 pins over 320 ps lie on three nets, each driven by a
+placement buffer (SS, late)::
+
+    net4687  BUFx3_ASAP7_75t_L,  1 load (wire9413/A)  out  168.4  load 391.9 ps
+    net3596  BUFx10_ASAP7_75t_L, 33 loads (*/A2)       out   62.9  worst 368.2 ps
+    net4118  BUFx5_ASAP7_75t_L,  26 loads (*/B1)       out  138.4  worst 327.3 ps
+
+The driver's own output is fast; the slew is made by the routed wire.
+``net4687`` has 35.8 fF of wire between a driver at (69, 75) and its load
+at (132, 39). In the same session the drivers were swapped on the
+extracted wires: as ``BUFx16f_ASAP7_75t_L`` the worst loads still read
+326.0, 359.8 and 285.9 ps, so sizing the driver does not clear the first
+two nets. ``repair_design`` in the repair pass runs on a database whose
+wires come from the SPEF and warns ``EST-0027 no estimated parasitics.
+Using wire load models``. It found 11 violations and inserted nothing,
+which fits a repair that judges each wire by its own estimate, shorter
+than the routed wire, rather than by the extraction; its source was not
+read to confirm this.
+
+The hold stage stops with an error while any slew miss remains
+(``flow/scripts/hold_swap.tcl``), so this build cannot reach sign-off
+without a further mend: each such net needs a buffer along its route or a
+new route, judged on the extracted wires. That mend is not written, and
+the hold stage, the final views and sign-off were not run on this block.

@@ -342,15 +342,15 @@ estimate, because their Liberty is typical only (derated by 10%).
      - 8,912 (sign-off)
      - 55,935 cells (final)
    * - m13
-     - ``a678cc4`` (die held to the outline), clean checkout
-     - route stage's first global route, stopped with the work
-     - +53.7 (tree, estimate)
+     - ``a678cc4`` (die held to the outline), clean checkout; from the route stage on at ``6de056e``
+     - second repair pass; 23 pins over the slew limit on three routed nets that ``repair_design`` leaves, so the hold stage cannot pass
+     - +7.7 (first pass's extraction)
      - 0
-     - +5.0 (FF, tree, estimate)
+     - +6.6 (FF, first pass's extraction)
      - 0 (global route)
-     - not routed
-     - 8,064 (detailed placement)
-     - 53,114 cells (tree)
+     - 1 after the route stage, 0 after the first repair pass
+     - not read
+     - 54,739 cells (route stage)
 
 Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``c1-c3-clock-tree.rst``, ``r1-route.rst``, ``s1-signoff.rst``,

@@ -64,11 +64,14 @@ over the outline of 28,500 um2. The own checks passed. The floorplan sized the d
 starting utilization, and the mends' 768 queue flops widened it. The flow
 now holds the die to the outline (`PNR_DIE_AREA_MAX`), which gives 251.32
 x 113.40 um at 53.5% starting utilization for the head's netlist. Run m13,
-`make signoff` from a clean checkout at `a678cc4`, reached the route
-stage's first global route in that outline with no overflow, and was
-stopped there (see `runs/m13-held-outline.rst`). No block has been routed
-in that outline, so the head is not signed off and release 1.2 is not
-built. The block is built by the flow's stages alone:
+`make signoff` from a clean checkout at `a678cc4`, continued in the same
+clone from its saved tree stage, routed the block in that outline and ran
+both repair passes (see `runs/m13-held-outline.rst`). The first pass
+ended with no router marker, but left 23 pins over the 320 ps slew limit
+at SS on three long routed nets, which the passes' `repair_design` found
+and did not mend, as if it judged the wires by its own estimate. The hold stage stops
+on any slew miss, so run m13 did not reach sign-off. The head is not
+signed off and release 1.2 is not built. The block is built by the flow's stages alone:
 no ECO script or metal patch lies outside them.
 
 ## Targets
@@ -91,7 +94,7 @@ Liberty is typical only.
 | clock insertion delay, `core_clk` at SS | reported | 288.1 to 412.1 ps, mean 328.9, routed | run m12 (own extraction) |
 | slew at every pin | <= 320 ps | 0 pins over, worst 314.5 ps at SS | sign-off, run m12 |
 | router markers | none | 0 after the second repair pass, sign-off's routing and drc passed | run m12 |
-| die area | <= 28,500 um2 | 258.71 x 113.40 um, 29,338 um2, missed; the flow now gives 251.32 x 113.40 um, not routed (release 1.1: 28,413.5 um2) | sign-off, run m12; floorplan of `8009c2c` |
+| die area | <= 28,500 um2 | 258.71 x 113.40 um, 29,338 um2, missed; the flow now gives 251.32 x 113.40 um, routed in run m13 but not signed off (release 1.1: 28,413.5 um2) | sign-off, run m12; floorplan of `8009c2c`, run m13 |
 | unicast latency, pin to pin | <= 11 cycles | 8 | bench `workload`, head |
 | sustained enqueue rate | >= 1.0 per cycle | 1.000 | bench `workload`, head |
 | one-queue multicasts mixed with unicasts | >= 1.0 per cycle | 1.000 (release 1.1: 0.337) | bench `multicast_rate`, head |
@@ -214,18 +217,26 @@ reset, power and test the block and how to use these views.
 - Releases 1.0 and 1.1 carry the three RTL defects that the head mends
   (see Status).
 - The head is not signed off. Run m12 laid out the mended block in a die
-  of 29,338 um2, over the outline, and the flow's outline of 251.32 x
-  113.40 um has been run only through detailed placement, at 53.93%
-  utilization against the floorplan check's 52% +- 2, so the core has 0.07
-  points to spare for a larger netlist. The route and repairs in that
-  outline may need more than m12's.
+  of 29,338 um2, over the outline. Run m13 routed it in the flow's
+  outline of 251.32 x 113.40 um, at 53.93% utilization at detailed
+  placement against the floorplan check's 52% +- 2, so the core has 0.07
+  points to spare for a larger netlist; run m13 stopped before sign-off on
+  the slew misses below.
+- The repair passes mend slew with `repair_design`, which on the routed
+  database warns that it has no estimated wires (`EST-0027`) and, by its
+  result, judges each wire by its own estimate, not by the extraction. Run m13's first pass left 23 pins over 320 ps at SS on three
+  nets whose routed wire is longer than the estimate (worst 391.9 ps);
+  the second pass found them and inserted nothing. A driver sized up to
+  `BUFx16f` still left two of the nets over the limit, so each needs a
+  buffer along its route or a new route. No stage does this yet, and the
+  hold stage stops on any slew miss.
 - Run m12's detailed route and first repair pass kept one marker between a
   gated clock's root net, which carries the tree's double-spacing rule, and
   a VDD via stack on M3, 33 nm apart. The second repair pass took the rule
-  off that net and routed it clean. Run m12's first pass ran before that
-  change (`0e58b63`), so a build from a clean checkout takes the rule off
-  one pass earlier than m12 did and has not been run. The route stage
-  takes 2 h 39 min and each repair pass that routes 48 to 80 min.
+  off that net and routed it clean. Run m13's route stage kept one marker
+  of the same kind (`clknet_0_u_lane0.g_stage[6].entry_clk`, M4), and its
+  first pass took the rule off and routed clean. The route stage takes 2 h
+  39 min to 3 h 3 min and each repair pass that routes 48 to 80 min.
 - Run m12's route-stage global route read a `core_clk` spread of 141.0 ps
   at SS, and its final block 124.0 ps (288.1 to 412.1 ps), with 5,549 hold
   buffers. The latest pins on the global route are the walk registers,
