@@ -127,13 +127,13 @@ $(PNR_DIR)/7_route.spef: $(PNR_DIR)/7_route.odb flow/scripts/extract.tcl
 # The first pass repairs on the route's wires and routes the changed nets
 # alone. The second reads its extraction, so that its figures before repair
 # are those of the routed block, and repairs whatever is left.
-$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_route.odb $(PNR_DIR)/7_route.spef flow/scripts/eco.tcl flow/scripts/port_buffers.tcl flow/scripts/boundary_pins.tcl flow/scripts/vt_swap.tcl
+$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_route.odb $(PNR_DIR)/7_route.spef flow/scripts/eco.tcl flow/scripts/port_buffers.tcl flow/scripts/boundary_pins.tcl flow/scripts/vt_swap.tcl flow/scripts/slew_mend.tcl
 	$(call PNR_ROUTER,$(call PNR_STAGE,7_eco,eco,PNR_ECO_INPUT=7_route PNR_ECO_OUTPUT=7_eco))
 
 $(PNR_DIR)/7_eco.spef: $(PNR_DIR)/7_eco.odb flow/scripts/extract.tcl
 	$(call PNR_STAGE,7_eco_extract,extract,PNR_EXTRACT_STAGE=7_eco)
 
-$(PNR_DIR)/7_eco2.odb: $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.spef flow/scripts/eco.tcl flow/scripts/port_buffers.tcl flow/scripts/boundary_pins.tcl flow/scripts/vt_swap.tcl
+$(PNR_DIR)/7_eco2.odb: $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.spef flow/scripts/eco.tcl flow/scripts/port_buffers.tcl flow/scripts/boundary_pins.tcl flow/scripts/vt_swap.tcl flow/scripts/slew_mend.tcl
 	$(call PNR_ROUTER,$(call PNR_STAGE,7_eco2,eco,PNR_ECO_INPUT=7_eco PNR_ECO_OUTPUT=7_eco2))
 
 # Hold to the flow target by threshold-voltage swaps, with no route

@@ -94,5 +94,24 @@ read to confirm this.
 The hold stage stops with an error while any slew miss remains
 (``flow/scripts/hold_swap.tcl``), so this build cannot reach sign-off
 without a further mend: each such net needs a buffer along its route or a
-new route, judged on the extracted wires. That mend is not written, and
-the hold stage, the final views and sign-off were not run on this block.
+new route, judged on the extracted wires.
+
+The repair passes now add such a buffer (``flow/scripts/slew_mend.tcl``,
+called from ``flow/scripts/eco.tcl`` after ``repair_design``): each net
+with a load that the timer reports over its limit on the extraction, at SS
+or FF, gets a ``BUFx12f_ASAP7_75t_R`` halfway between its driver and the
+centre of those loads, driving them. In the probe session on
+``7_eco.odb`` it read the same 23 pins, buffered the three nets::
+
+    net4687  1 load    391.9 ps  buffer at (100.39, 57.24) um
+    net3596  16 loads  368.2 ps  buffer at (88.81, 20.10) um
+    net4118  6 loads   327.3 ps  buffer at (95.75, 11.75) um
+
+and the timer then read no slew miss, with the new halves of the nets not
+yet extracted. An earlier form that chose loads by their slew property
+alone, with 288 ps as the bound, also took a net of 128 loads whose pins
+the mode's case analysis holds constant, which the timer does not check;
+the mend therefore reads the timer's own violator report. It has not run
+in a repair pass: its legalization, route and extracted slews are not
+known, and the hold stage, the final views and sign-off were not run on
+this block.

@@ -210,10 +210,14 @@ if {$repair && $eco_input != "7_route" && $slew_misses == 0
     dict set routed $name [list [[[$block findInst $name] getMaster] getName] {*}[lrange [dict get $routed $name] 1 2]]
   }
 }
+source flow/scripts/slew_mend.tcl
+set slew_mend {0 {} {}}
 if {$repair} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin [dict get $margins slew]
   set_case_analysis 0 [get_ports scan_en]
+  set slew_mend [mend_routed_slew BUFx12f_ASAP7_75t_R slew_buffer_${eco_output}_]
+  puts "slew mend: [lindex $slew_mend 0] nets buffered, [llength [lindex $slew_mend 1]] left"
   repair_timing -setup -skip_buffer_removal -setup_margin [dict get $margins setup] -repair_tns 100 -verbose
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -skip_buffer_removal -hold_margin [dict get $margins hold] -verbose
@@ -489,6 +493,14 @@ foreach name $vt_swapped {
   puts $stream "vt_swapped $name [[[$block findInst $name] getMaster] getName]"
 }
 puts $stream "port_buffers $port_buffers"
+puts $stream "slew_mend_buffers [lindex $slew_mend 0]"
+foreach entry [lindex $slew_mend 2] {
+  puts $stream "slew_mend_buffer [join $entry { }]"
+}
+puts $stream "slew_mend_nets_left [llength [lindex $slew_mend 1]]"
+foreach name [lindex $slew_mend 1] {
+  puts $stream "slew_mend_net_left $name"
+}
 puts $stream "changed_cells [dict size $changed]"
 puts $stream "moved_other_cells $moved_others"
 puts $stream "rerouted_nets [dict size $reroute]"

@@ -144,7 +144,7 @@ sign-off. `make model` also needs rumur (Debian package `rumur`).
 | `make model` | both Murphi models (outside CI) |
 | `make check-floorplan` | the placed design against the floorplan and scan plan |
 | `make cts`, `make route` | the clock tree and routing stages; the detailed router stops at its 20th iteration (`PNR_ROUTE_END_ITER`) |
-| `make eco` | repair on the routed database in two passes, each on the extraction of the route before it: port buffers, the end of each scan chain, slew, setup and hold, with only the changed nets routed again |
+| `make eco` | repair on the routed database in two passes, each on the extraction of the route before it: port buffers, the end of each scan chain, slew (with a buffer on each net that the extraction still puts over the limit), setup and hold, with only the changed nets routed again |
 | `make hold` | the hold stage: register paths under the hold target at FF slowed by swapping a cell to a slower flavour of the same drawing, with no route |
 | `make probe-targets` | the register paths under the hold target at FF, and the clock pins over the slew target at SS with their nets' wire by layer, on the final block |
 | `make clock-cost` | clock latency at SS by unit class on the tree stage and the routed block, the clock cells and hold buffers with their area, clock wire by layer, and power by group from the last sign-off's tables (see `runs/m6-clock-cost.rst`) |
@@ -228,8 +228,14 @@ reset, power and test the block and how to use these views.
   nets whose routed wire is longer than the estimate (worst 391.9 ps);
   the second pass found them and inserted nothing. A driver sized up to
   `BUFx16f` still left two of the nets over the limit, so each needs a
-  buffer along its route or a new route. No stage does this yet, and the
-  hold stage stops on any slew miss.
+  buffer along its route or a new route. The head's repair passes put one
+  buffer halfway between the driver and such loads
+  (`flow/scripts/slew_mend.tcl`). On run m13's first pass's database, in a
+  session outside the flow, this buffered the three nets, and the timer then
+  read no slew miss, with the new halves of the nets not yet extracted; it
+  has not run in a repair pass, so its
+  legalization, route and extracted slews are not known. The hold stage
+  stops on any slew miss.
 - Run m12's detailed route and first repair pass kept one marker between a
   gated clock's root net, which carries the tree's double-spacing rule, and
   a VDD via stack on M3, 33 nm apart. The second repair pass took the rule
