@@ -66,7 +66,9 @@ The second pass (``7_eco2``) read the first pass's extraction at setup
 +7.7 ps at SS, hold +23.5 ps at SS and +6.6 ps at FF, and 23 slew misses,
 so it repaired. Its ``repair_design`` found 11 slew violations and
 inserted no buffer and resized no cell; the estimate after it still had 23
-slew misses, with setup +15.0 ps at SS.
+slew misses, with setup +15.0 ps at SS. Its router reported 987, 428, 395
+and then 9 violations; it was stopped in its fifth iteration at 03:55,
+since the hold stage would have stopped on the slew misses in any case.
 
 Slew misses that the repair leaves
 ----------------------------------
@@ -115,3 +117,21 @@ the mend therefore reads the timer's own violator report. It has not run
 in a repair pass: its legalization, route and extracted slews are not
 known, and the hold stage, the final views and sign-off were not run on
 this block.
+
+First pass with the mend
+------------------------
+
+Make started again in the same clone at ``80e8f65`` at 03:56. The route
+stage's inputs were unchanged, so it began at the first pass, from the
+saved ``7_route.odb``. The pass read the same figures as before (setup
+-19.7 ps at SS, 34 slew misses), ``repair_design`` again inserted 8
+buffers in 18 nets, and then::
+
+    slew mend: 3 nets buffered, 0 left
+    [INFO RSZ-0032] Inserted 155 hold buffers.
+    172 cells added, resized or moved, 0 others moved
+    352 nets to route again, 1 of them clock nets
+
+Legalization placed the three new buffers with no other cell moved. The
+pass was in its detailed route when the work stopped at 04:35, so the
+extracted slews of the mended nets are not known.

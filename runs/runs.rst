@@ -342,8 +342,8 @@ estimate, because their Liberty is typical only (derated by 10%).
      - 8,912 (sign-off)
      - 55,935 cells (final)
    * - m13
-     - ``a678cc4`` (die held to the outline), clean checkout; from the route stage on at ``6de056e``
-     - second repair pass; 23 pins over the slew limit on three routed nets that ``repair_design`` leaves, so the hold stage cannot pass
+     - ``a678cc4`` (die held to the outline), clean checkout; from the route stage on at ``6de056e``; first pass again at ``80e8f65`` (slew mend)
+     - second repair pass, stopped: 23 pins over the slew limit on three routed nets that ``repair_design`` leaves; the first pass with the mend buffered them and was stopped in its route
      - +7.7 (first pass's extraction)
      - 0
      - +6.6 (FF, first pass's extraction)

@@ -70,8 +70,10 @@ both repair passes (see `runs/m13-held-outline.rst`). The first pass
 ended with no router marker, but left 23 pins over the 320 ps slew limit
 at SS on three long routed nets, which the passes' `repair_design` found
 and did not mend, as if it judged the wires by its own estimate. The hold stage stops
-on any slew miss, so run m13 did not reach sign-off. The head is not
-signed off and release 1.2 is not built. The block is built by the flow's stages alone:
+on any slew miss, so run m13 did not reach sign-off. The head's repair
+passes buffer such nets; run m13's first pass ran again with that step,
+buffered the three nets and was stopped in its detailed route. The head is
+not signed off and release 1.2 is not built. The block is built by the flow's stages alone:
 no ECO script or metal patch lies outside them.
 
 ## Targets
@@ -230,11 +232,10 @@ reset, power and test the block and how to use these views.
   `BUFx16f` still left two of the nets over the limit, so each needs a
   buffer along its route or a new route. The head's repair passes put one
   buffer halfway between the driver and such loads
-  (`flow/scripts/slew_mend.tcl`). On run m13's first pass's database, in a
-  session outside the flow, this buffered the three nets, and the timer then
-  read no slew miss, with the new halves of the nets not yet extracted; it
-  has not run in a repair pass, so its
-  legalization, route and extracted slews are not known. The hold stage
+  (`flow/scripts/slew_mend.tcl`). In run m13's first pass, run again with
+  it, it buffered the three nets and legalization moved no other cell;
+  the pass was stopped in its detailed route, so the mended nets' routes
+  and extracted slews are not known. The hold stage
   stops on any slew miss.
 - Run m12's detailed route and first repair pass kept one marker between a
   gated clock's root net, which carries the tree's double-spacing rule, and
