@@ -133,5 +133,5 @@ buffers in 18 nets, and then::
     352 nets to route again, 1 of them clock nets
 
 Legalization placed the three new buffers with no other cell moved. The
-pass was in its detailed route when the work stopped at 04:35, so the
+pass was in its detailed route when the work stopped, so the
 extracted slews of the mended nets are not known.
