@@ -133,5 +133,87 @@ buffers in 18 nets, and then::
     352 nets to route again, 1 of them clock nets
 
 Legalization placed the three new buffers with no other cell moved. The
-pass was in its detailed route when the work stopped, so the
-extracted slews of the mended nets are not known.
+pass was in its detailed route when the work stopped.
+
+Repair passes with the mend, hold stage and sign-off
+----------------------------------------------------
+
+Make started again in the same clone at ``3daa124`` (records and
+documents only after ``80e8f65``) at 04:40, from the saved
+``7_route.odb``. The first pass (``7_eco``, 5,117 s) read and repaired as
+above; its stage report::
+
+    slew_mend_buffers 3
+    slew_mend_buffer net4687 slew_buffer_7_eco_0_ 1 392.2 100.39 57.24
+    slew_mend_buffer net3596 slew_buffer_7_eco_1_ 16 368.1 88.81 20.10
+    slew_mend_buffer net4118 slew_buffer_7_eco_2_ 6 326.8 95.75 11.75
+    slew_mend_nets_left 0
+    changed_cells 172
+    moved_other_cells 0
+    rerouted_nets 483
+    released_rules 1
+    released_rule clknet_0_u_lane0.g_stage\[6\].entry_clk CTS_NDR_62
+    edge_nets 131
+    router_markers 0
+
+The router reported 2,674, 856, 807, 56, 13, 13 and 0 violations. The
+second pass (``7_eco2``, 137 s) read the first pass's extraction::
+
+    worst slacks (setup SS, FF, hold SS, FF) 15.04 334.79 23.51 6.89 ps, 0 slew misses: repair 0
+
+so the mended nets meet the slew limit on their routed and extracted
+wires, and the pass changed nothing. The hold stage found no register
+path under the hold target at FF and swapped nothing. The final block
+(``8_final.txt``, own extraction) has 54,905 cells, 4,741 of them hold
+buffers, 7.32% SLVT and no router marker::
+
+    latency_core_clk_slow_ps min 266.6 mean 301.7 max 376.6 registers 12435
+    port_window_core_clk_slow_ps 38.0 at scan_out[0]
+    setup_wns_slow_ps 15.0
+    hold_wns_slow_ps 23.5
+    hold_wns_fast_ps 6.9
+
+Make wrote the GDS and the hand-off views and ran ``signoff run
+signoff/efu.toml --record`` (make took 127 min in all)::
+
+    PASS  slack        36 of 36 items passed, 219 s
+    PASS  electrical   13 of 13 items passed, 213 s
+    PASS  routing      5 of 5 items passed, 744 s
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail pending/die_area_um2: nothing fails under the pending row efu:goals:die_area_um2: remove the row
+    figures: ... die_area_um2=28499 ... power_mw=108.67 period_ns=1.176 setup_slack_ns=0.015042 hold_slack_ns=0.006 ...
+    SIGNOFF FAIL efu (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, record
+    OWN CHECKS PASS
+
+The die measured 251.316 x 113.400 um, 28,499.23 um2, inside the outline
+of 28,500 um2, so ``goals`` failed only because the pending row of the
+die area no longer covered a miss. Every other check passed: setup +15.0
+ps at SS, hold +23.5, +14.3 and +6.0 ps at SS, TT and FF, clock-pin slew
+51.1 ps at TT (limit 60), port skew 39.5 ps, routing and drc with no
+marker, IR drop 2.67%, power 108.7 mW (98.6 of it the macros' estimate).
+Sign-off reads hold at FF 0.9 ps below the flow's own extraction (+6.9
+ps); the cause was not read.
+
+``make probe-targets`` on the final block read no register path under
+5 ps of hold at FF and 4 of 12,634 clock pins over 54 ps of slew at SS,
+all on one leaf net::
+
+    clock_net_over clknet_3_2_0_u_lane1.g_stage[11].entry_clk pins_over 4 loads 21 driver BUFx12_ASAP7_75t_SL output slew 29.9 ps
+    clock_net_wire clknet_3_2_0_u_lane1.g_stage[11].entry_clk 61.0 um, M2 and M3 71%: M2 9.4 M3 34.0 M4 17.6 M5 0.1
+
+The pending row of the die area was then removed and the clock-slew row
+given these figures (``5eeebd5``).
+
+The net that the probe found at 564 ps on pins held constant
+(``_44083_``) is the tie-high of the write masks of the four ingress
+FIFO macros: one ``TIEHIx1_ASAP7_75t_L`` drives 256 ``wmask_in`` pins,
+1,280 fF of pin load and 11.3 fF of wire (probe session outside the
+repository on ``7_route.odb``, ``report_net``). It carries a constant, so
+the timer does not time it.
+
+A second ``make signoff`` in the same clone at ``5eeebd5``, to run the
+sign-off command without the die-area row, was cut in the sign-off
+command when the machine was replaced. The build of run m13 was lost with
+the machine, so its final block has no sign-off run with ``SIGNOFF
+PASS``, and its layout picture was not kept. Run m14 builds the head again
+from a clean checkout.
