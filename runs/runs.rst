@@ -342,15 +342,15 @@ estimate, because their Liberty is typical only (derated by 10%).
      - 8,912 (sign-off)
      - 55,935 cells (final)
    * - m13
-     - ``a678cc4`` (die held to the outline), clean checkout; from the route stage on at ``6de056e``; first pass again at ``80e8f65`` (slew mend)
-     - second repair pass, stopped: 23 pins over the slew limit on three routed nets that ``repair_design`` leaves; the first pass with the mend buffered them and was stopped in its route
-     - +7.7 (first pass's extraction)
+     - ``a678cc4`` (die held to the outline), clean checkout; from the route stage on at ``6de056e``; repair passes again from the route stage at ``3daa124`` (slew mend)
+     - sign-off: every check but ``goals``, which failed only on the die-area pending row (die 28,499 um2); the build was lost before a run without the row
+     - +15.0 (sign-off)
      - 0
-     - +6.6 (FF, first pass's extraction)
+     - +6.0 (FF, sign-off)
      - 0 (global route)
      - 1 after the route stage, 0 after the first repair pass
-     - not read
-     - 54,739 cells (route stage)
+     - 8,829 (sign-off)
+     - 54,905 cells (final)
 
 Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``c1-c3-clock-tree.rst``, ``r1-route.rst``, ``s1-signoff.rst``,

@@ -55,64 +55,64 @@ releases 1.0 and 1.1, each with a bench case that fails without its mend:
   fell (run `reset_axi`).
 
 The head also carries the clock-leaf change of runs x1 to x6 and m8 to m10.
-Run m12, `make signoff` from a clean checkout at `c4144a6`, continued in
-the same clone at `16a4486` from its saved tree stage and with the
-second repair pass at `0e58b63`, laid out the mended block to the end (see
-`runs/m12-rtl-mends.rst`). The sign-off command passed 28 checks and failed
-one, `goals`, because the die came out at 258.71 x 113.40 um (29,338 um2),
-over the outline of 28,500 um2. The own checks passed. The floorplan sized the die from the netlist at 52%
-starting utilization, and the mends' 768 queue flops widened it. The flow
-now holds the die to the outline (`PNR_DIE_AREA_MAX`), which gives 251.32
-x 113.40 um at 53.5% starting utilization for the head's netlist. Run m13,
-`make signoff` from a clean checkout at `a678cc4`, continued in the same
-clone from its saved tree stage, routed the block in that outline and ran
-both repair passes (see `runs/m13-held-outline.rst`). The first pass
-ended with no router marker, but left 23 pins over the 320 ps slew limit
-at SS on three long routed nets, which the passes' `repair_design` found
-and did not mend, as if it judged the wires by its own estimate. The hold stage stops
-on any slew miss, so run m13 did not reach sign-off. The head's repair
-passes buffer such nets; run m13's first pass ran again with that step,
-buffered the three nets and was stopped in its detailed route. The head is
-not signed off and release 1.2 is not built. The block is built by the flow's stages alone:
-no ECO script or metal patch lies outside them.
+Run m12, `make signoff` from a clean checkout at `c4144a6`, laid out the
+mended block to the end (see `runs/m12-rtl-mends.rst`), but its die came
+out at 258.71 x 113.40 um (29,338 um2), over the outline of 28,500 um2,
+and the sign-off command failed `goals`. The flow now holds the die to the
+outline (`PNR_DIE_AREA_MAX`), which gives 251.32 x 113.40 um at 53.5%
+starting utilization for the head's netlist.
+
+Run m13 built the block in that outline (see `runs/m13-held-outline.rst`):
+`make signoff` from a clean checkout at `a678cc4` through the tree stage,
+the route stage at `6de056e`, and both repair passes, the hold stage, the
+final views and sign-off at `3daa124`, in one clone from each saved stage.
+Its first repair pass buffered the three routed nets that the extraction
+put over the slew limit, and the second read no miss. The sign-off command
+(`--record`) passed every check but `goals`, which failed only because the
+pending row of the die area no longer covered a miss: the die measured
+28,499 um2. The own checks passed. The row was then removed (`5eeebd5`).
+The machine was replaced while sign-off ran again without the row, and the
+build of run m13 was lost with it, so no run of the head has yet given
+`SIGNOFF PASS`, and release 1.2 is not built. The block is built by the
+flow's stages alone: no ECO script or metal patch lies outside them.
 
 ## Targets
 
-Each figure names its run. The layout figures are those of run m12, the
-block of the mended RTL, whose die was over the outline (see Status), with
-release 1.1's (run m6) where they differ in kind. Sign-off's figures of m12
-come from `signoff run signoff/efu.toml --record` in `make signoff`. The
-bench figures are the head's, which sign-off's bench runs of m12 read
-equal. Timing and power near the SRAMs are estimates, because their
-Liberty is typical only.
+Each figure names its run. The layout figures are those of run m13, the
+block of the mended RTL in the outline (see Status), with release 1.1's
+(run m6) where they differ in kind. Sign-off's figures of m13 come from
+`signoff run signoff/efu.toml --record` in `make signoff`, which failed
+only `goals` on the die-area pending row. The bench figures are the
+head's, which sign-off's bench runs of m13 read equal. Timing and power
+near the SRAMs are estimates, because their Liberty is typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.176 ns, slack >= 0 | +22.4 ps (release 1.1: +14.0) | sign-off, run m12 |
-| hold at SS, TT and FF | slack >= 0 | +23.0, +14.5, +7.1 ps | sign-off, run m12 |
-| flow targets: setup >= +10 ps, hold >= +5 ps | specification, Margins | both met | run m12 |
-| port registers within 5% of the mean clock arrival | 58.8 ps | 47.7 ps at SS | sign-off, run m12 |
-| clock-pin slew | <= 60 ps at TT (flow target 54 ps) | 50.0 ps at TT; 1 pin over 54 ps at SS (release 1.1: 57.6 ps at TT) | sign-off and `make probe-targets`, run m12 |
-| clock insertion delay, `core_clk` at SS | reported | 288.1 to 412.1 ps, mean 328.9, routed | run m12 (own extraction) |
-| slew at every pin | <= 320 ps | 0 pins over, worst 314.5 ps at SS | sign-off, run m12 |
-| router markers | none | 0 after the second repair pass, sign-off's routing and drc passed | run m12 |
-| die area | <= 28,500 um2 | 258.71 x 113.40 um, 29,338 um2, missed; the flow now gives 251.32 x 113.40 um, routed in run m13 but not signed off (release 1.1: 28,413.5 um2) | sign-off, run m12; floorplan of `8009c2c`, run m13 |
+| core clock, setup at SS with OCV | 1.176 ns, slack >= 0 | +15.0 ps (release 1.1: +14.0) | sign-off, run m13 |
+| hold at SS, TT and FF | slack >= 0 | +23.5, +14.3, +6.0 ps | sign-off, run m13 |
+| flow targets: setup >= +10 ps, hold >= +5 ps | specification, Margins | both met | run m13 |
+| port registers within 5% of the mean clock arrival | 58.8 ps | 39.5 ps at SS | sign-off, run m13 |
+| clock-pin slew | <= 60 ps at TT (flow target 54 ps) | 51.1 ps at TT; 4 pins over 54 ps at SS, on one leaf net (release 1.1: 57.6 ps at TT) | sign-off and `make probe-targets`, run m13 |
+| clock insertion delay, `core_clk` at SS | reported | 266.6 to 376.6 ps, mean 301.7, routed | run m13 (own extraction) |
+| slew at every pin | <= 320 ps | sign-off's electrical check passed; the flow's second repair pass read 0 misses at SS | sign-off, run m13 |
+| router markers | none | 0 after the first repair pass, sign-off's routing and drc passed | run m13 |
+| die area | <= 28,500 um2 | 251.316 x 113.400 um, 28,499.2 um2 (release 1.1: 28,413.5 um2) | sign-off, run m13 |
 | unicast latency, pin to pin | <= 11 cycles | 8 | bench `workload`, head |
 | sustained enqueue rate | >= 1.0 per cycle | 1.000 | bench `workload`, head |
 | one-queue multicasts mixed with unicasts | >= 1.0 per cycle | 1.000 (release 1.1: 0.337) | bench `multicast_rate`, head |
 | 32-destination multicast | <= 8 cycles | 8.00 | bench `workload`, head |
 | rate under credit stalls | reported | 0.755 at seed 1, `STAGE_DEPTH` 12 (seeds 1 to 8: 0.726 to 0.793, mean 0.763) | bench `credit_stall`, head |
-| coverage and mutants | lines and branches >= 90% | 100%, 100%, mutants 100% (default draw) | sign-off, run m12 |
-| static IR drop | <= 3% per rail | 1.99% VDD, 2.11% VSS | sign-off, run m12 |
-| power at SS | reported | 109.2 mW, of which macros 98.6 (estimate) | sign-off, run m12 |
-| SLVT share | <= 28% of instances | 7.56% of 55,935 cells | own report `8_final.txt`, run m12 |
-| approved cell list | no cell off the list | none off the list in the final netlist | own check, run m12 |
-| south pin order | the queue manager's order | as planned, placed and in the abstract | own checks, run m12 |
+| coverage and mutants | lines and branches >= 90% | 100%, 100%, mutants 100% (default draw) | sign-off, run m13 |
+| static IR drop | <= 3% per rail | 2.67% (16.8 mV) | sign-off, run m13 |
+| power at SS | reported | 108.7 mW, of which macros 98.6 (estimate) | sign-off, run m13 |
+| SLVT share | <= 28% of instances | 7.32% of 54,905 cells | own report `8_final.txt`, run m13 |
+| approved cell list | no cell off the list | none off the list in the final netlist | own check, run m13 |
+| south pin order | the queue manager's order | as planned, placed and in the abstract | own checks, run m13 |
 
 The project's own checks (cell list and SLVT share, floorplan at placement
 and after routing, scan flush through all eight chains, four-state reset,
 the abstract and the timing models at SS, TT and FF) passed on the final
-netlist and database of run m12. Its die is the one figure that misses.
+netlist and database of run m13.
 
 ## Layout of the repository
 
@@ -208,52 +208,51 @@ reset, power and test the block and how to use these views.
 
 ## Known weaknesses
 
-- Hold at FF is +7.1 ps (run m12; release 1.1: +5.8), 2.1 ps over the flow
-  target. The hold stage slows a path only through a slower flavour of a
-  cell on it, so a path whose launching flop and cells are all RVT would
-  stay under the target. It reports such paths, and none was left in run
-  m12.
+- Hold at FF is +6.0 ps in sign-off (run m13; release 1.1: +5.8), 1.0 ps
+  over the flow target, and the flow's own extraction read +6.9 ps on the
+  same block; the cause of the 0.9 ps difference was not read. The hold
+  stage slows a path only through a slower flavour of a cell on it, so a
+  path whose launching flop and cells are all RVT would stay under the
+  target. It reports such paths, and none was left in run m13.
 - Release 1.1 was signed off on the build of run m4 from the second repair
   pass's extraction on. No `make signoff` from a clean checkout at its
   commit is recorded here.
 - Releases 1.0 and 1.1 carry the three RTL defects that the head mends
   (see Status).
-- The head is not signed off. Run m12 laid out the mended block in a die
-  of 29,338 um2, over the outline. Run m13 routed it in the flow's
-  outline of 251.32 x 113.40 um, at 53.93% utilization at detailed
+- The head is not signed off (see Status). Run m13 placed it in the
+  flow's outline of 251.32 x 113.40 um at 53.93% utilization at detailed
   placement against the floorplan check's 52% +- 2, so the core has 0.07
-  points to spare for a larger netlist; run m13 stopped before sign-off on
-  the slew misses below.
+  points to spare for a larger netlist.
 - The repair passes mend slew with `repair_design`, which on the routed
   database warns that it has no estimated wires (`EST-0027`) and, by its
-  result, judges each wire by its own estimate, not by the extraction. Run m13's first pass left 23 pins over 320 ps at SS on three
-  nets whose routed wire is longer than the estimate (worst 391.9 ps);
-  the second pass found them and inserted nothing. A driver sized up to
-  `BUFx16f` still left two of the nets over the limit, so each needs a
-  buffer along its route or a new route. The head's repair passes put one
-  buffer halfway between the driver and such loads
-  (`flow/scripts/slew_mend.tcl`). In run m13's first pass, run again with
-  it, it buffered the three nets and legalization moved no other cell;
-  the pass was stopped in its detailed route, so the mended nets' routes
-  and extracted slews are not known. The hold stage
-  stops on any slew miss.
+  result, judges each wire by its own estimate, not by the extraction. Run
+  m13's first pass without the mend left 23 pins over 320 ps at SS on
+  three nets whose routed wire is longer than the estimate (worst 391.9
+  ps). The repair passes therefore put one buffer halfway between the
+  driver and such loads (`flow/scripts/slew_mend.tcl`); in run m13 it
+  buffered the three nets, and the second pass read no slew miss on the
+  extraction. The mend places one buffer a net, so a net that would need
+  two would stay over the limit. The hold stage stops on any slew miss.
 - Run m12's detailed route and first repair pass kept one marker between a
   gated clock's root net, which carries the tree's double-spacing rule, and
   a VDD via stack on M3, 33 nm apart. The second repair pass took the rule
   off that net and routed it clean. Run m13's route stage kept one marker
   of the same kind (`clknet_0_u_lane0.g_stage[6].entry_clk`, M4), and its
   first pass took the rule off and routed clean. The route stage takes 2 h
-  39 min to 3 h 3 min and each repair pass that routes 48 to 80 min.
+  39 min to 3 h 3 min and each repair pass that routes 48 to 85 min.
 - Run m12's route-stage global route read a `core_clk` spread of 141.0 ps
   at SS, and its final block 124.0 ps (288.1 to 412.1 ps), with 5,549 hold
-  buffers. The latest pins on the global route are the walk registers,
+  buffers; run m13's final block read 110.0 ps (266.6 to 376.6 ps) with
+  4,741. The latest pins on run m12's global route are the walk registers,
   behind three balance pads and a three-level tree under their clock gate,
   and read 60 ps later there than on the tree stage's global route, for a
   reason not read.
 - Clock-pin slew after routing was 57.6 ps at TT in release 1.1 (run m6),
   within the 60 ps limit but over the 54 ps that the tree stage holds on
   its estimate. Run m12 read 50.0 ps at TT, and one pin over 54 ps at SS,
-  on a 91.2 um net with 53% of its wire on M2 and M3. In run m6 the
+  on a 91.2 um net with 53% of its wire on M2 and M3. Run m13 read 51.1 ps
+  at TT, and 4 of 12,634 clock pins over 54 ps at SS, all on one 61.0 um
+  leaf net with 71% of its wire on M2 and M3. In run m6 the
   50 pins over the target lay on eight leaf nets, and seven of them were 56
   to 90 um long with most of their wire on M2 and M3, while the tree
   estimates clock wire with M5's resistance (`make probe-targets`, run m6).
@@ -283,6 +282,10 @@ reset, power and test the block and how to use these views.
   corner, which no release holds yet.
 - The macros' Liberty is typical only and carries no OCV, and only a late
   clock-to-output: timing and power near the SRAMs are estimates.
+- One `TIEHIx1_ASAP7_75t_L` ties the write masks (`wmask_in`) of the four
+  ingress FIFO macros high: 256 pins, 1,280 fF of pin load and 11.3 fF of
+  wire on one net (`_44083_` in run m13). It carries a constant and is not
+  timed; a tie cell for each macro would be the cleaner form.
 - Sign-off's DRC runs the deck on a sample of the die's windows. ASAP7 has
   no LVS deck, and sign-off's LVS traces the metal to the cells' pins
   without extracting devices.
