@@ -9,12 +9,10 @@ clock pins, two reset pins, scan and the supply straps. The ports and
 registers are specified in the Corfu-EFU interface document, and the plan of
 the block in the Corfu-EFU specification.
 
-These notes go with release 1.1 (tag ``v1.1``), the block of run m6. It
-is the block of run m4, signed off by ``make signoff`` from a clean
-checkout as release 1.0, with two launching flops swapped to RVT by the
-hold stage. Run m6 signed it off, run m7 judged it again with the sign-off
-command's release bars, and ``make handoff`` built the hand-off views from
-it. The figures that these notes quote stand in the table under Figures of
+These notes go with release 1.2, the block of run m14, built by ``make
+signoff`` from a clean checkout at ``5eeebd5`` and judged in the same
+build with the sign-off command's release bars. ``make signoff`` built the
+hand-off views from it and checked them. The figures that these notes quote stand in the table under Figures of
 the block, each with the run that measured it.
 
 Placement and pins
@@ -276,8 +274,9 @@ The SS file read at FF, for example, makes hold at the inputs optimistic.
 An SDC gives one set of port delays to every corner of a session, so time
 each corner in a session of its own.
 
-On the block of run m6, every port's setup and hold slack from the
-``func`` files is within 0.82 ps of sign-off at SS and 0.03 ps at FF. The
+On the block of run m6 (release 1.1), every port's setup and hold slack
+from the ``func`` files was within 0.82 ps of sign-off at SS and 0.03 ps
+at FF. The
 difference is the distance of sign-off's register from the mean.
 
 Each reset pin is bounded by ``set_max_delay`` of one period into its
@@ -342,10 +341,9 @@ outside the scan stage, cells without layout), each with its reason.
 Figures of the block
 --------------------
 
-Each figure below names the run that measured it. Run m6 is the block of
-release 1.1, and run m4 the block of release 1.0, which m6 changes only in
-two flops' flavour. Sign-off read every figure of m6 equal to m4's but hold
-at FF. The figures are those of the sign-off command unless marked as the
+Each figure below names the run that measured it. Run m14 is the block of
+release 1.2; the pin pitches are those of run m4 (release 1.0), measured
+at its floorplan stage and not measured again. The figures are those of the sign-off command unless marked as the
 final block's own report. Figures marked as estimates rest on the typical-only Liberty of the
 macros.
 
@@ -357,8 +355,8 @@ macros.
      - Value
      - Run
    * - die outline
-     - 250.56 x 113.40 um (28,413.5 um2)
-     - m4
+     - 251.32 x 113.40 um (28,499.2 um2)
+     - m14
    * - pin pitch, event input and each lane
      - 0.144 um
      - m4, floorplan stage
@@ -369,68 +367,66 @@ macros.
      - 0.528 um
      - m4, floorplan stage
    * - ``core_clk`` insertion delay at SS, min, mean, max
-     - 290.1, 329.8, 438.6 ps
-     - m4, final block report
+     - 266.6, 301.7, 376.6 ps
+     - m14, final block report
    * - ``core_clk`` insertion delay at FF, min, mean, max
-     - 182.6, 217.4, 309.7 ps
-     - m4, final block report
+     - 170.2, 195.0, 254.1 ps
+     - m14, final block report
    * - ``axi_clk`` insertion delay at SS, min, mean, max
-     - 314.1, 316.1, 317.9 ps
-     - m4, final block report
+     - 290.7, 292.8, 294.6 ps
+     - m14, final block report
    * - ``axi_clk`` insertion delay at FF, min, mean, max
-     - 201.1, 203.3, 204.7 ps
-     - m4, final block report
+     - 186.2, 188.1, 189.5 ps
+     - m14, final block report
    * - insertion delay at TT
      - not reported, carried by the TT model's clock-tree path arcs
      - none
    * - port registers, worst offset from the mean, ``core_clk``, SS and FF
-     - 39.8 and 33.6 ps
-     - m4
+     - 38.0 and 39.5 ps
+     - m14
    * - port registers, worst offset from the mean, ``axi_clk``, SS
-     - 1.7 ps
-     - m4
+     - 2.1 ps
+     - m14
    * - clock-pin slew, TT (limit 60 ps)
-     - 57.6 ps
-     - m4
+     - 51.1 ps
+     - m14
    * - setup slack, SS, TT, FF
-     - +14.0, +235.8, +318.1 ps
-     - m4
+     - +15.0, +267.3, +362.9 ps
+     - m14
    * - hold slack, SS, TT, FF
-     - +22.5, +12.5, +5.8 ps
-     - m6
+     - +23.5, +14.3, +6.0 ps
+     - m14
    * - setup slack in ``shift``, SS
-     - +4,387.9 ps
-     - m4
+     - +4,383.4 ps
+     - m14
    * - static IR drop at SS, VDD and VSS
-     - 2.10% and 2.36% (estimate)
-     - m4
+     - 2.43% and 2.67% (estimate)
+     - m14
    * - power at SS on the sustained workload
-     - 108.8 mW (estimate)
-     - m4
+     - 108.7 mW (estimate)
+     - m14
    * - macros' share of the power at SS
      - 98.6 mW (estimate)
-     - m4
+     - m14
    * - scan chain lengths, chains 0 to 5, 6, 7
-     - 1,668, 1,669, 91 flops
-     - m4
+     - 1,776, 1,777, 91 flops
+     - m14
    * - placed cells, utilization
-     - 53,957, 56.2%
-     - m4
+     - 54,905, 57.1%
+     - m14
    * - SLVT share of the final netlist
-     - 8.13%
-     - m4
+     - 7.32%
+     - m14
 
 Known weaknesses
 ----------------
 
-* Hold at FF is +5.8 ps, just over the flow's own target of 5 ps. The
+* Hold at FF is +6.0 ps, just over the flow's own target of 5 ps. The
   margin to the limit is small, so check the block's hold paths at FF in
   your flat timing of the chip.
-* Clock-pin slew after routing is 57.6 ps at TT against the limit of 60.
-* Releases 1.0 and 1.1 hold one SDC for each mode (``efu_func.sdc``,
-  ``efu_shift.sdc``) with the port delays from the mean arrival at SS, in
-  place of the files of each corner. Read them at SS only, and use the FF
-  model for hold at the chip level.
+* Clock-pin slew after routing is 51.1 ps at TT against the limit of 60,
+  and 4 clock pins on one leaf net are over the flow's target of 54 ps at
+  SS.
 * The timing models carry no OCV, and a derate on the model instance only
   approximates the derates inside the block.
 * The macros' Liberty is typical only. Timing near the SRAMs, power and IR

@@ -351,6 +351,16 @@ estimate, because their Liberty is typical only (derated by 10%).
      - 1 after the route stage, 0 after the first repair pass
      - 8,829 (sign-off)
      - 54,905 cells (final)
+   * - m14
+     - ``5eeebd5``, clean checkout, one make
+     - sign-off: ``SIGNOFF PASS``, own checks passed
+     - +15.0 (sign-off)
+     - 0
+     - +6.0 (FF, sign-off)
+     - 0 (global route)
+     - 1 after the route stage, 0 after the first repair pass
+     - 8,829 (sign-off)
+     - 54,905 cells (final)
 
 Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``c1-c3-clock-tree.rst``, ``r1-route.rst``, ``s1-signoff.rst``,
@@ -360,4 +370,5 @@ Records: ``p1-depth8-placement.rst``, ``p2-depth12-placement.rst``,
 ``a1-router-stops.rst``, ``m3-make-signoff-clean.rst``,
 ``m4-make-signoff-clean.rst``, ``m5-release-1.0.rst``, ``m6-hold-stage.rst``,
 ``m7-release-1.1.rst``, ``m6-clock-cost.rst``, ``x1-x6-clock-leaves.rst``, ``m8-m10-leaf-clones.rst``,
-``m12-rtl-mends.rst``, ``m13-held-outline.rst``.
+``m12-rtl-mends.rst``, ``m13-held-outline.rst``,
+``m14-make-signoff-clean.rst``.

@@ -8,17 +8,24 @@ per-queue sequence numbers on four credit-based 128-bit lanes. It keeps a
 reference count for each of 2,048 shared payloads and frees a payload when
 its last destination releases it. Software reaches the tables and counters
 over AXI4-Lite. The block is one flat level, `efu`, on ASAP7 at 0.85 GHz,
-built from the yield-approved cell list. The block of release 1.1 has
-53,957 placed cells and 16 SRAM macros after routing and repair (run m6).
+built from the yield-approved cell list. The block of run m14, the head,
+has 54,905 placed cells and 16 SRAM macros after routing and repair.
 
-![Routed layout of the final block of run m3: SRAM macros with their names, pin bands, logic and routing on M2 to M7](runs/efu_routed.png)
+![Routed layout of the final block of run m14: SRAM macros with their names, pin bands, logic and routing on M2 to M7](runs/efu_routed.png)
 
 The picture is drawn by `make image-routed` (`flow/scripts/route_image.py`)
-from the final database and GDS of run m3, whose DEF and GDS equal those
-of run m4. The block of run m6 differs from it only in the flavour of two
-flops and of the fillers beside them, which the picture does not show.
+from the final database and GDS of run m14.
 
-**Status: signed off, release 1.1.** Release 1.0 (tag `v1.0`, commit
+**Status: signed off, release 1.2 (run m14).** `make signoff` from a
+clean checkout at `5eeebd5` built the block in one make, from synthesis to
+GDS, and gave `SIGNOFF PASS efu: 29 passed` and `OWN CHECKS PASS` (see
+`runs/m14-make-signoff-clean.rst`); it wrote `runs/signoff.csv`.
+In the same build the sign-off command with the release bars (`--release`)
+gave `SIGNOFF PASS efu: 30 passed`, with the lock and the record compared.
+Release 1.2 is that block, built from the sources of `5eeebd5`. One flow target is missed with every limit met
+(clock-pin slew, below), and stands in `signoff/pending`.
+
+Release 1.0 (tag `v1.0`, commit
 `5c4c113`) is the block of run m4, `make signoff` from a clean checkout at `36bf0ce`, which gave
 `SIGNOFF PASS efu: 28 passed` and `OWN CHECKS PASS` (see
 `runs/m4-make-signoff-clean.rst`). Run m5 judged it with the release bars
@@ -29,17 +36,16 @@ Release 1.1 (tag `v1.1`, commit `b881e21`) adds the hold stage, which took hold 
 +4.18 to +5.76 ps, over the flow target of 5 ps, by swapping two launching
 flops to RVT with no new wire. Run m6, `make signoff` at `4b55bbe` in the
 build of run m4, ran the stages from the second repair pass's extraction
-on, gave `SIGNOFF PASS efu: 29 passed` and `OWN CHECKS PASS`, and wrote
-`runs/signoff.csv` (see `runs/m6-hold-stage.rst`). Run m7 judged it with
-the release bars (`SIGNOFF PASS efu: 30 passed`) and `make handoff` passed
-its checks (see `runs/m7-release-1.1.rst`). Release 1.1 has not been built
-by `make signoff` from a clean checkout; the stages before the hold stage
-are those of run m4, whose inputs are unchanged. One flow target is missed
-with every limit met (clock-pin slew, below), and stands in
-`signoff/pending`. Check out the tag to build release 1.1.
+on and gave `SIGNOFF PASS efu: 29 passed` and `OWN CHECKS PASS` (see
+`runs/m6-hold-stage.rst`). Run m7 judged it with the release bars
+(`SIGNOFF PASS efu: 30 passed`) and `make handoff` passed its checks (see
+`runs/m7-release-1.1.rst`). Release 1.1 has not been built by `make
+signoff` from a clean checkout; the stages before the hold stage are those
+of run m4, whose inputs are unchanged. Check out the tag to build release
+1.1.
 
-The head of main is not signed off. It mends three defects of the RTL of
-releases 1.0 and 1.1, each with a bench case that fails without its mend:
+The head mends three defects of the RTL of releases 1.0 and 1.1, each with
+a bench case that fails without its mend:
 
 - Multicasts were taken at one per four cycles, and those of fan-out 0 at
   one per two, and a unicast or vector behind a multicast waited for its
@@ -62,57 +68,53 @@ and the sign-off command failed `goals`. The flow now holds the die to the
 outline (`PNR_DIE_AREA_MAX`), which gives 251.32 x 113.40 um at 53.5%
 starting utilization for the head's netlist.
 
-Run m13 built the block in that outline (see `runs/m13-held-outline.rst`):
-`make signoff` from a clean checkout at `a678cc4` through the tree stage,
-the route stage at `6de056e`, and both repair passes, the hold stage, the
-final views and sign-off at `3daa124`, in one clone from each saved stage.
-Its first repair pass buffered the three routed nets that the extraction
-put over the slew limit, and the second read no miss. The sign-off command
-(`--record`) passed every check but `goals`, which failed only because the
-pending row of the die area no longer covered a miss: the die measured
-28,499 um2. The own checks passed. The row was then removed (`5eeebd5`).
-The machine was replaced while sign-off ran again without the row, and the
-build of run m13 was lost with it, so no run of the head has yet given
-`SIGNOFF PASS`, and release 1.2 is not built. The block is built by the
-flow's stages alone: no ECO script or metal patch lies outside them.
+Run m13 built the block in that outline in several makes of one clone
+(see `runs/m13-held-outline.rst`). Its first repair pass buffered the
+three routed nets that the extraction put over the slew limit, and the
+second read no miss. Its sign-off passed every check but `goals`, which
+failed only because the pending row of the die area no longer covered a
+miss, and the row was removed. Its build was lost with the machine, and
+run m14 built the head again from a clean checkout in one make: every
+figure that run m13's record quotes, from the tree stage to sign-off,
+equals run m14's. The block is built by
+the flow's stages alone: no ECO script or metal patch lies outside them.
 
 ## Targets
 
-Each figure names its run. The layout figures are those of run m13, the
-block of the mended RTL in the outline (see Status), with release 1.1's
-(run m6) where they differ in kind. Sign-off's figures of m13 come from
-`signoff run signoff/efu.toml --record` in `make signoff`, which failed
-only `goals` on the die-area pending row. The bench figures are the
-head's, which sign-off's bench runs of m13 read equal. Timing and power
+Each figure names its run. The layout figures are those of run m14, the
+head's block, with release 1.1's (run m6) where they differ in kind.
+Sign-off's figures come from `signoff run signoff/efu.toml --record` in
+run m14's `make signoff` (`build/signoff/efu/report.json`). The bench
+figures are the head's, which sign-off's bench runs of m14 read equal. Timing and power
 near the SRAMs are estimates, because their Liberty is typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.176 ns, slack >= 0 | +15.0 ps (release 1.1: +14.0) | sign-off, run m13 |
-| hold at SS, TT and FF | slack >= 0 | +23.5, +14.3, +6.0 ps | sign-off, run m13 |
-| flow targets: setup >= +10 ps, hold >= +5 ps | specification, Margins | both met | run m13 |
-| port registers within 5% of the mean clock arrival | 58.8 ps | 39.5 ps at SS | sign-off, run m13 |
-| clock-pin slew | <= 60 ps at TT (flow target 54 ps) | 51.1 ps at TT; 4 pins over 54 ps at SS, on one leaf net (release 1.1: 57.6 ps at TT) | sign-off and `make probe-targets`, run m13 |
-| clock insertion delay, `core_clk` at SS | reported | 266.6 to 376.6 ps, mean 301.7, routed | run m13 (own extraction) |
-| slew at every pin | <= 320 ps | sign-off's electrical check passed; the flow's second repair pass read 0 misses at SS | sign-off, run m13 |
-| router markers | none | 0 after the first repair pass, sign-off's routing and drc passed | run m13 |
-| die area | <= 28,500 um2 | 251.316 x 113.400 um, 28,499.2 um2 (release 1.1: 28,413.5 um2) | sign-off, run m13 |
+| core clock, setup at SS with OCV | 1.176 ns, slack >= 0 | +15.0 ps (release 1.1: +14.0) | sign-off, run m14 |
+| hold at SS, TT and FF | slack >= 0 | +23.5, +14.3, +6.0 ps | sign-off, run m14 |
+| flow targets: setup >= +10 ps, hold >= +5 ps | specification, Margins | both met | run m14 |
+| port registers within 5% of the mean clock arrival | 58.8 ps | 38.0 ps at SS (38.6 at TT, 39.5 at FF) | sign-off, run m14 |
+| clock-pin slew | <= 60 ps at TT (flow target 54 ps) | 51.1 ps at TT; 4 pins over 54 ps at SS, on one leaf net (release 1.1: 57.6 ps at TT) | sign-off and `make probe-targets`, run m14 |
+| clock insertion delay, `core_clk` at SS | reported | 266.6 to 376.6 ps, mean 301.7, routed | run m14 (own extraction) |
+| slew at every pin | <= 320 ps | 0 pins over, worst 317.1 ps at SS | sign-off, run m14 |
+| router markers | none | 0 after the first repair pass, sign-off's routing and drc passed | run m14 |
+| die area | <= 28,500 um2 | 251.316 x 113.400 um, 28,499.2 um2 (release 1.1: 28,413.5 um2) | sign-off, run m14 |
 | unicast latency, pin to pin | <= 11 cycles | 8 | bench `workload`, head |
 | sustained enqueue rate | >= 1.0 per cycle | 1.000 | bench `workload`, head |
 | one-queue multicasts mixed with unicasts | >= 1.0 per cycle | 1.000 (release 1.1: 0.337) | bench `multicast_rate`, head |
 | 32-destination multicast | <= 8 cycles | 8.00 | bench `workload`, head |
 | rate under credit stalls | reported | 0.755 at seed 1, `STAGE_DEPTH` 12 (seeds 1 to 8: 0.726 to 0.793, mean 0.763) | bench `credit_stall`, head |
-| coverage and mutants | lines and branches >= 90% | 100%, 100%, mutants 100% (default draw) | sign-off, run m13 |
-| static IR drop | <= 3% per rail | 2.67% (16.8 mV) | sign-off, run m13 |
-| power at SS | reported | 108.7 mW, of which macros 98.6 (estimate) | sign-off, run m13 |
-| SLVT share | <= 28% of instances | 7.32% of 54,905 cells | own report `8_final.txt`, run m13 |
-| approved cell list | no cell off the list | none off the list in the final netlist | own check, run m13 |
-| south pin order | the queue manager's order | as planned, placed and in the abstract | own checks, run m13 |
+| coverage and mutants | lines and branches >= 90% | 100%, 100%, mutants 100% (default draw) | sign-off, run m14 |
+| static IR drop | <= 3% per rail | 2.43% VDD, 2.67% VSS | sign-off, run m14 |
+| power at SS | reported | 108.7 mW on the `workload` run, of which macros 98.6 (estimate) | sign-off, run m14 |
+| SLVT share | <= 28% of instances | 7.32% of 54,905 cells | own report `8_final.txt`, run m14 |
+| approved cell list | no cell off the list | none off the list in the final netlist | own check, run m14 |
+| south pin order | the queue manager's order | as planned, placed and in the abstract | own checks, run m14 |
 
 The project's own checks (cell list and SLVT share, floorplan at placement
 and after routing, scan flush through all eight chains, four-state reset,
 the abstract and the timing models at SS, TT and FF) passed on the final
-netlist and database of run m13.
+netlist and database of run m14.
 
 ## Layout of the repository
 
@@ -171,8 +173,11 @@ database. It took 11 minutes on this machine, at `ea8c4e3`.
 `build/` may be a link to a folder outside the checkout. Every result is
 rebuilt from the committed files.
 
-`make signoff` runs outside CI and took 5 h 52 min in run m4 on this
-machine: 156 minutes in the route stage (105 of them in the detailed route
+`make signoff` runs outside CI and took 5 h 36 min from a clean
+checkout in run m14 on this machine: 190 minutes in the route stage, 92 in
+the first repair pass, 11 in the tree stage, and the rest in synthesis,
+placement, the later stages, the hand-off views, the sign-off command (11
+minutes) and the own checks. In run m4 it took 5 h 52 min: 156 minutes in the route stage (105 of them in the detailed route
 at 12 threads, up to 27 GB), 93 in the first repair pass (81 in its
 detailed route), 11 for the hand-off views, 27 for the sign-off command and
 14 for the own checks. A stage that routes in detail takes the lock
@@ -190,9 +195,9 @@ clock check, so the project has no script of its own for them.
 `make handoff` writes the views of the final database under
 `build/handoff` and then runs `make check-abstract` and `make
 check-models`. `make signoff` builds them ahead of the sign-off command.
-The views of release 1.1 were built from the final database of run m6
-and passed both checks again in run m7, whose record lists each file's
-checksum; those of release 1.0 are listed in the record of run m5. `doc/integration.rst` tells the integrator how to place, clock,
+The views of release 1.2 were built and checked in run m14, whose record
+lists each file's checksum; those of release 1.1 are listed in the record
+of run m7, and those of release 1.0 in the record of run m5. `doc/integration.rst` tells the integrator how to place, clock,
 reset, power and test the block and how to use these views.
 
 | File | Content |
@@ -208,21 +213,22 @@ reset, power and test the block and how to use these views.
 
 ## Known weaknesses
 
-- Hold at FF is +6.0 ps in sign-off (run m13; release 1.1: +5.8), 1.0 ps
-  over the flow target, and the flow's own extraction read +6.9 ps on the
-  same block; the cause of the 0.9 ps difference was not read. The hold
+- Hold at FF is +6.0 ps in sign-off (run m14; release 1.1: +5.8), 1.0 ps
+  over the flow target. Sign-off's worst path at FF starts at the input
+  `scan_in[5]`; the flow's own extraction read +6.9 ps on the same block,
+  and the cause of the 0.9 ps difference was not read. The hold
   stage slows a path only through a slower flavour of a cell on it, so a
   path whose launching flop and cells are all RVT would stay under the
-  target. It reports such paths, and none was left in run m13.
+  target. It reports such paths, and none was left in run m14.
 - Release 1.1 was signed off on the build of run m4 from the second repair
   pass's extraction on. No `make signoff` from a clean checkout at its
   commit is recorded here.
 - Releases 1.0 and 1.1 carry the three RTL defects that the head mends
   (see Status).
-- The head is not signed off (see Status). Run m13 placed it in the
-  flow's outline of 251.32 x 113.40 um at 53.93% utilization at detailed
-  placement against the floorplan check's 52% +- 2, so the core has 0.07
-  points to spare for a larger netlist.
+- Runs m13 and m14 placed the head in the flow's outline of 251.32 x
+  113.40 um at 53.93% utilization at detailed placement against the
+  floorplan check's 52% +- 2, so the core has 0.07 points to spare for a
+  larger netlist.
 - The repair passes mend slew with `repair_design`, which on the routed
   database warns that it has no estimated wires (`EST-0027`) and, by its
   result, judges each wire by its own estimate, not by the extraction. Run
@@ -231,8 +237,10 @@ reset, power and test the block and how to use these views.
   ps). The repair passes therefore put one buffer halfway between the
   driver and such loads (`flow/scripts/slew_mend.tcl`); in run m13 it
   buffered the three nets, and the second pass read no slew miss on the
-  extraction. The mend places one buffer a net, so a net that would need
-  two would stay over the limit. The hold stage stops on any slew miss.
+  extraction; run m14 did the same from a clean checkout. The worst pin
+  is 317.1 ps at SS in sign-off, 2.9 ps under the limit. The mend places
+  one buffer a net, so a net that would need two would stay over the
+  limit. The hold stage stops on any slew miss.
 - Run m12's detailed route and first repair pass kept one marker between a
   gated clock's root net, which carries the tree's double-spacing rule, and
   a VDD via stack on M3, 33 nm apart. The second repair pass took the rule
@@ -252,7 +260,7 @@ reset, power and test the block and how to use these views.
   its estimate. Run m12 read 50.0 ps at TT, and one pin over 54 ps at SS,
   on a 91.2 um net with 53% of its wire on M2 and M3. Run m13 read 51.1 ps
   at TT, and 4 of 12,634 clock pins over 54 ps at SS, all on one 61.0 um
-  leaf net with 71% of its wire on M2 and M3. In run m6 the
+  leaf net with 71% of its wire on M2 and M3; run m14 read the same. In run m6 the
   50 pins over the target lay on eight leaf nets, and seven of them were 56
   to 90 um long with most of their wire on M2 and M3, while the tree
   estimates clock wire with M5's resistance (`make probe-targets`, run m6).
@@ -278,13 +286,13 @@ reset, power and test the block and how to use these views.
 - Releases 1.0 and 1.1 hold one SDC for each mode (`efu_func.sdc`,
   `efu_shift.sdc`), whose port delays count from the mean register arrival
   at SS, so hold at the ports read from them at FF is optimistic on inputs
-  and pessimistic on outputs. `make handoff` writes an SDC for each
-  corner, which no release holds yet.
+  and pessimistic on outputs. Release 1.2 holds an SDC of each mode for
+  each corner, written by `make handoff`.
 - The macros' Liberty is typical only and carries no OCV, and only a late
   clock-to-output: timing and power near the SRAMs are estimates.
 - One `TIEHIx1_ASAP7_75t_L` ties the write masks (`wmask_in`) of the four
   ingress FIFO macros high: 256 pins, 1,280 fF of pin load and 11.3 fF of
-  wire on one net (`_44083_` in run m13). It carries a constant and is not
+  wire on one net (`_44083_` in run m13, whose netlist run m14 repeats). It carries a constant and is not
   timed; a tie cell for each macro would be the cleaner form.
 - Sign-off's DRC runs the deck on a sample of the die's windows. ASAP7 has
   no LVS deck, and sign-off's LVS traces the metal to the cells' pins
